@@ -28,6 +28,7 @@ FLOORPLAN_DB := build/pnr/2_floorplan.odb
 PLACE_DB := build/pnr/3_place.odb
 CTS_DB := build/pnr/4_cts.odb
 ROUTE_DB := build/pnr/5_route.odb
+ECO_DB := build/pnr/5_eco.odb
 FINAL_DB := build/pnr/6_final.odb
 
 OPENROAD := openroad -threads $(NUM_THREADS) -no_init -no_splash -exit
@@ -65,7 +66,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth synth-netlist floorplan place cts route final ci-flow ci ci-function ci-layout model
+.PHONY: synth synth-netlist floorplan place cts route eco final ci-flow ci ci-function ci-layout model signoff
 
 # Synthesis
 synth-netlist:
@@ -98,10 +99,15 @@ route: cts
 	    $(call scripts_of,flow/route.tcl) $(SETTINGS) $(SDC_FILES) $(STAMPS)/cts,\
 	    env IN=$(CTS_DB) OUT=$(ROUTE_DB) $(OPENROAD) flow/route.tcl)
 
-final: route
+eco: route
+	$(call stage,eco,$(ECO_DB),\
+	    $(call scripts_of,flow/eco.tcl) $(SETTINGS) $(SDC_FILES) $(STAMPS)/route,\
+	    env IN=$(ROUTE_DB) OUT=$(ECO_DB) $(OPENROAD) flow/eco.tcl)
+
+final: eco
 	$(call stage,final,$(FINAL_DB),\
-	    $(call scripts_of,flow/final.tcl) $(SETTINGS) $(SDC_FILES) $(STAMPS)/route,\
-	    env IN=$(ROUTE_DB) OUT=$(FINAL_DB) $(OPENROAD) flow/final.tcl)
+	    $(call scripts_of,flow/final.tcl) flow/stream_gds.py $(SETTINGS) $(SDC_FILES) $(STAMPS)/eco,\
+	    env IN=$(ECO_DB) OUT=$(FINAL_DB) $(OPENROAD) flow/final.tcl)
 
 # Flow check in CI, through placement
 # It fails on an unconstrained endpoint, a constraint that matches nothing,
@@ -133,3 +139,31 @@ ci-layout: ci-flow
 model:
 	@test -f model/run.sh || { echo "model: model/run.sh is missing"; exit 1; }
 	bash model/run.sh
+
+# Sign-off of the final layout
+# The command runs every check in both modes. The project's own scripts
+# then measure what it does not: clock arrivals against the insertion cap
+# and the skew schedule, hold-buffer area and SLVT share, the floorplan
+# targets, the scan shift through every chain, idle power and the
+# four-state reset check. Every one runs, and the target fails at the end
+# if any of them failed. RECORD=1 renews runs/signoff.csv.
+SIGNOFF_OUT := build/signoff/wtu
+OWN_CHECKS := build/signoff/own
+
+signoff: final
+	@mkdir -p $(OWN_CHECKS)
+	@failed=""; \
+	run() { name=$$1; shift; echo "signoff: $$name"; \
+	    if ! "$$@" > $(OWN_CHECKS)/$$name.log 2>&1; then \
+	        tail -n 20 $(OWN_CHECKS)/$$name.log; failed="$$failed $$name"; \
+	    fi; }; \
+	run command signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) --out $(SIGNOFF_OUT); \
+	tail -n 3 $(OWN_CHECKS)/command.log; \
+	run clocks env IN=$(FINAL_DB) OUT=$(OWN_CHECKS)/clock_check.rpt $(OPENROAD) scripts/clock_check.tcl; \
+	run area env IN=$(FINAL_DB) OUT=$(OWN_CHECKS)/area_check.rpt $(OPENROAD) scripts/area_check.tcl; \
+	run floorplan env IN=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl; \
+	run scan env IN=build/handoff/wtu.v OUT=$(OWN_CHECKS)/scan_shift.rpt bash scripts/scan_shift.sh; \
+	run idle env OUT=$(OWN_CHECKS)/idle_power.rpt bash scripts/idle_power.sh; \
+	run xcheck bash scripts/xcheck.sh; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"

@@ -120,12 +120,13 @@ if {[catch {detailed_route {*}$route_args} message]} {
     global_route -end_incremental
     detailed_route {*}$route_args
 }
+# Markers left here go on to the sign-off DRC, as after routing.
 set violations [detailed_route_num_drvs]
 if {$violations} {
-    utl::error FLW 41 "$violations routing violations remain after the ECO, see $report_dir/eco_drc.rpt."
+    utl::warn FLW 41 "$violations routing violations remain after the ECO, see $report_dir/eco_drc.rpt."
 }
 if {[check_antennas -report_file $report_dir/eco_antennas.rpt]} {
-    utl::error FLW 42 "Antenna violations after the ECO, see $report_dir/eco_antennas.rpt."
+    utl::warn FLW 42 "Antenna violations after the ECO, see $report_dir/eco_antennas.rpt."
 }
 write_db $::env(OUT)
 

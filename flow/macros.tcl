@@ -18,10 +18,49 @@ proc macros_of {master_name} {
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# Pins on tracks
+# The kit macros' M4 pins sit off the routing grid, and an off-grid pin
+# costs the detailed router many passes. Each macro is moved by at most
+# half a pitch, toward the core's inside, so that its first data pin lies
+# on an M4 track in y and an M5 track in x.
+proc track_shift {position offset pitch low high} {
+    set below [expr {($position - $offset) % $pitch}]
+    if {$below == 0} {
+        return 0
+    }
+    set above [expr {$pitch - $below}]
+    if {($below <= $above && $low - $below >= 0) || $high + $above > 0} {
+        return [expr {-$below}]
+    }
+    return $above
+}
+
 proc place_macro_at {inst x y orient} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+
+    set pin [$inst findITerm {rd_out[0]}]
+    if {$pin eq "NULL"} {
+        set pin [$inst findITerm {rdata_out[0]}]
+    }
+    if {$pin eq "NULL"} {
+        utl::error FLW 4 "Macro [$inst getName] has no first read data pin."
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set track_x [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+    set track_y [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+    set pitch_x [expr {[lindex $track_x 1] - [lindex $track_x 0]}]
+    set pitch_y [expr {[lindex $track_y 1] - [lindex $track_y 0]}]
+    set dx [track_shift $pin_x [lindex $track_x 0] $pitch_x \
+        [expr {[$box xMin] - [$core xMin]}] [expr {[$box xMax] - [$core xMax]}]]
+    set dy [track_shift $pin_y [lindex $track_y 0] $pitch_y \
+        [expr {[$box yMin] - [$core yMin]}] [expr {[$box yMax] - [$core yMax]}]]
+    lassign [$inst getLocation] left bottom
+    $inst setLocation [expr {$left + $dx}] [expr {$bottom + $dy}]
     $inst setPlacementStatus FIRM
 }
 
@@ -64,7 +103,7 @@ foreach inst $buffer_macros {
 # Translation macros
 # The four TLB ways are read together, so they face one channel in two
 # columns: ways 0 and 1 on the west side turned east, ways 2 and 3 on the
-# east edge. The walk cache tops the west column and the miss table the east
+# east edge. The miss table tops the west column and the walk cache the east
 # one. The cluster stands above a strip along the south edge, where the
 # walker meets the AR and R pins.
 set tlb_channel 10.0
@@ -102,6 +141,9 @@ foreach inst $tlb_macros {
         place_macro_at $inst $east_x $y R0
     }
 }
-place_macro_at [lindex $walk_cache 0] $west_x [expr {$core_bottom + $tlb_south + 2 * $rf_height}] MY
+# The miss table is narrower than the column. Its pin edge stays on the
+# channel, since a pin set back from the channel in a notch between two
+# macros could not be reached by the detailed router.
+place_macro_at [lindex $walk_cache 0] $east_x [expr {$core_bottom + $tlb_south + 2 * $rf_height}] R0
 set miss_width [expr {[[[lindex $miss_table 0] getMaster] getWidth] / double($dbu)}]
-place_macro_at [lindex $miss_table 0] [expr {$core_right - $miss_width}] [expr {$core_bottom + $tlb_south + 2 * $rf_height}] R0
+place_macro_at [lindex $miss_table 0] [expr {$west_x + $rf_width - $miss_width}] [expr {$core_bottom + $tlb_south + 2 * $rf_height}] MY

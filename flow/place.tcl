@@ -6,7 +6,7 @@ read_libraries slow
 read_db $::env(IN)
 read_sdc $sdc_func
 source $rc_script
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 
 set block [ord::get_db_block]

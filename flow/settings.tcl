@@ -53,7 +53,11 @@ foreach {corner tag} {slow SS fast FF typical TT} {
             $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
             $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
     }
-    set lib_files($corner) [concat $cell_libs($corner) $seq_libs($corner) $macro_libs]
+    # SLVT buffers and gates for the clock tree, kept out of mapping
+    set clock_libs($corner) [list \
+        $lib_dir/asap7sc7p5t_INVBUF_SLVT_${tag}_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_SLVT_${tag}_nldm_220123.lib]
+    set lib_files($corner) [concat $cell_libs($corner) $seq_libs($corner) $clock_libs($corner) $macro_libs]
 }
 
 # LEF
@@ -65,6 +69,7 @@ foreach vt [concat $vt_flavours RVT] {
         lappend cell_lefs $file
     }
 }
+lappend cell_lefs $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
 set macro_lefs {}
 foreach macro $macro_names {
     lappend macro_lefs $lef_dir/$macro.lef
