@@ -922,10 +922,17 @@ below it and 52.0 um of core east of it.
 
 The four TLB ways are read together, so they face one 10 um channel in two
 columns flush with the east core edge. Ways 0 and 1 stand in the west column
-(MY) with the walk cache above them, and ways 2 and 3 in the east column (R0)
-with the miss table above them. The columns are 26.7 x 84.0 um and stand 16.2
-um above the south core edge, leaving a strip beneath them where the walker
-meets the AR and R pins.
+(MY) with the miss table above them, and ways 2 and 3 in the east column (R0)
+with the walk cache above them. The miss table is narrower than a way, so its
+pin edge is set on the channel rather than on the core edge: in the other
+arrangement its pins lay in a 2.3 um notch that the detailed router could not
+reach. The columns are 26.7 x 84.0 um and stand 16.2 um above the south core
+edge, leaving a strip beneath them where the walker meets the AR and R pins.
+
+Every macro is then moved by less than half a routing pitch so that its M4
+pins lie on the M4 tracks and its pin edge on an M5 track. The kit's macro
+pins sit off both grids where they are placed on whole microns, and the
+detailed router then needed many passes around every pin.
 
 Each macro has a keep-out of 2 um, made by cutting the rows within 2 um of
 it. An instance halo would do the same, but global placement then stalled at
