@@ -164,7 +164,8 @@ foreach gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
 
 # Standard-cell power by register group
 # Instances are grouped by their name up to the first index or cell suffix,
-# which keeps the RTL register names that synthesis gave them.
+# which keeps the RTL register names that synthesis gave them. Cells that
+# the flow adds (clock tree, port and repair buffers) lose their numbers.
 set macro_names {}
 foreach macro $macros {
     dict set macro_names [get_full_name $macro] 1
@@ -182,6 +183,7 @@ foreach line [split [report_text report_power -digits 6 -instances [get_cells *]
     if {[string match _* $group]} {
         set group "(unnamed cells)"
     }
+    regsub {(_[0-9].*|[0-9]+)$} $group {} group
     if {![dict exists $groups $group]} {
         dict set groups $group 0.0
     }
