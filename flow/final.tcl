@@ -46,8 +46,17 @@ file mkdir $handoff_dir
 
 # Fill
 # Only filler cells go in after routing. Decap cells carry metal that can
-# break spacing to the wires already drawn.
-set fillers [lsearch -all -inline $fill_cells FILLER*]
+# break spacing to the wires already drawn. Every flavour in the database
+# gives its fillers, since a gap between two cells takes a filler of their
+# implant, SLVT beside the clock tree included.
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match FILLER* [$master getName]]} {
+            lappend fillers [$master getName]
+        }
+    }
+}
 filler_placement $fillers
 check_placement -verbose
 global_connect
