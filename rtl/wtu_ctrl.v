@@ -180,19 +180,18 @@ module wtu_ctrl (
     end
 
     // Working configuration
+    // The reset is a mask inside the enable rather than a reset branch,
+    // since synthesis gives no clock gate to a register with a synchronous
+    // reset, and these 114 flops would then be clocked in every idle cycle.
+    wire work_load = rst | start_ready;
+
     always @(posedge clk) begin
-        if (rst) begin
-            work_base <= 42'd0;
-            work_stride <= 18'd0;
-            work_width <= 13'd0;
-            work_height <= 13'd0;
-            work_root <= 28'd0;
-        end else if (start_ready) begin
-            work_base <= cfg_base;
-            work_stride <= cfg_stride;
-            work_width <= cfg_width;
-            work_height <= cfg_height;
-            work_root <= cfg_root;
+        if (work_load) begin
+            work_base <= cfg_base & {42{~rst}};
+            work_stride <= cfg_stride & {18{~rst}};
+            work_width <= cfg_width & {13{~rst}};
+            work_height <= cfg_height & {13{~rst}};
+            work_root <= cfg_root & {28{~rst}};
         end
     end
 
@@ -283,27 +282,61 @@ module wtu_ctrl (
     end
 
     // Counters
+    // Each counter is written only when it counts or clears, with the
+    // clear as a mask, so that every counter gets a clock gate of its own.
+    wire counter_clear = rst | clear_request;
+
     always @(posedge clk) begin
-        if (rst | clear_request) begin
-            frames <= 32'd0;
-            bursts <= 32'd0;
-            lookups <= 32'd0;
-            lookup_cycles <= 32'd0;
-            misses <= 32'd0;
-            walks <= 32'd0;
-            wbeats <= 32'd0;
-            wbeat_cycles <= 32'd0;
-            dropped <= 32'd0;
-        end else begin
-            frames <= frames + {31'd0, frame_done};
-            bursts <= bursts + {31'd0, burst_aw_accepted};
-            lookups <= lookups + {31'd0, cnt_lookup};
-            lookup_cycles <= lookup_cycles + {31'd0, cnt_lookup_cycle};
-            misses <= misses + {31'd0, cnt_miss};
-            walks <= walks + {31'd0, cnt_walk};
-            wbeats <= wbeats + {31'd0, burst_wbeat};
-            wbeat_cycles <= wbeat_cycles + {31'd0, burst_wbeat_cycle};
-            dropped <= dropped + {31'd0, burst_fault};
+        if (counter_clear | frame_done) begin
+            frames <= (frames + 32'd1) & {32{~counter_clear}};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (counter_clear | burst_aw_accepted) begin
+            bursts <= (bursts + 32'd1) & {32{~counter_clear}};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (counter_clear | cnt_lookup) begin
+            lookups <= (lookups + 32'd1) & {32{~counter_clear}};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (counter_clear | cnt_lookup_cycle) begin
+            lookup_cycles <= (lookup_cycles + 32'd1) & {32{~counter_clear}};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (counter_clear | cnt_miss) begin
+            misses <= (misses + 32'd1) & {32{~counter_clear}};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (counter_clear | cnt_walk) begin
+            walks <= (walks + 32'd1) & {32{~counter_clear}};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (counter_clear | burst_wbeat) begin
+            wbeats <= (wbeats + 32'd1) & {32{~counter_clear}};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (counter_clear | burst_wbeat_cycle) begin
+            wbeat_cycles <= (wbeat_cycles + 32'd1) & {32{~counter_clear}};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (counter_clear | burst_fault) begin
+            dropped <= (dropped + 32'd1) & {32{~counter_clear}};
         end
     end
 
