@@ -298,8 +298,10 @@ proc add_buffer {master name x y input output} {
     return $inst
 }
 
+# A net takes its driver's name with a suffix, since Verilog and SPEF
+# readers cannot tell an instance from a net of the same name.
 proc new_net {name} {
-    return [odb::dbNet_create [ord::get_db_block] $name]
+    return [odb::dbNet_create [ord::get_db_block] ${name}_net]
 }
 
 # The point at a given length along an L from (x0, y0) to (x1, y1), across first

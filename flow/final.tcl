@@ -61,19 +61,7 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-# Names
-# The clock tree stage gives its macro branch buffers and their output nets
-# the same names, which Verilog does not allow in one module, so each such
-# net takes a suffix before any netlist is written.
 set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename [$net getName]_net
-        incr renamed
-    }
-}
-utl::report "Nets renamed apart from instances: $renamed"
 
 # Database, DEF and netlist
 set physical_only {}

@@ -79,20 +79,28 @@ set macro_halo 2.0
 # rows, about 500 um2 a lane, against some 110 um2 for five hold buffers on
 # each of the four macros' 75 inputs.
 set buffer_channel 10.0
+
+# Neither rows nor lanes abut. A macro's lowest pin lies 48 nm above its
+# edge, which is closer than the wide-metal spacing on M4 to the obstruction
+# of a macro abutting below, so the rows stand four M4 pitches apart. The
+# lanes stand as far apart at their backs, since each macro moves by up to
+# half a pitch onto the tracks and two abutting macros could then overlap.
+set buffer_row_gap 0.192
+set buffer_lane_gap 0.192
 set buffer_regexp {bank\\?\[([0-9])\\?\].*lane\\?\[([0-9])\\?\]}
 
 set buffer_macros [macros_of fakeram_256x64]
 set first [lindex $buffer_macros 0]
 set ram_width [expr {[[$first getMaster] getWidth] / double($dbu)}]
 set ram_height [expr {[[$first getMaster] getHeight] / double($dbu)}]
-set lane_pitch [expr {2.0 * $ram_width + $buffer_channel}]
+set lane_pitch [expr {2.0 * $ram_width + $buffer_channel + $buffer_lane_gap}]
 
 foreach inst $buffer_macros {
     if {![regexp $buffer_regexp [$inst getName] -> bank lane]} {
         utl::error FLW 1 "Buffer macro [$inst getName] names no bank and lane."
     }
     set lane_left [expr {$core_left + $lane * $lane_pitch}]
-    set y [expr {$core_top - (1 + $bank / 2) * $ram_height}]
+    set y [expr {$core_top - (1 + $bank / 2) * $ram_height - ($bank / 2) * $buffer_row_gap}]
     if {$bank % 2 == 0} {
         place_macro_at $inst $lane_left $y MY
     } else {
@@ -134,16 +142,17 @@ foreach inst $tlb_macros {
     if {![regexp $tlb_regexp [$inst getName] -> way]} {
         utl::error FLW 3 "TLB macro [$inst getName] names no way."
     }
-    set y [expr {$core_bottom + $tlb_south + ($way % 2) * $rf_height}]
+    set y [expr {$core_bottom + $tlb_south + ($way % 2) * ($rf_height + $buffer_row_gap)}]
     if {$way < 2} {
         place_macro_at $inst $west_x $y MY
     } else {
         place_macro_at $inst $east_x $y R0
     }
 }
+# The macros of a column stand apart as the buffer rows do.
 # The miss table is narrower than the column. Its pin edge stays on the
 # channel, since a pin set back from the channel in a notch between two
 # macros could not be reached by the detailed router.
-place_macro_at [lindex $walk_cache 0] $east_x [expr {$core_bottom + $tlb_south + 2 * $rf_height}] R0
+place_macro_at [lindex $walk_cache 0] $east_x [expr {$core_bottom + $tlb_south + 2 * ($rf_height + $buffer_row_gap)}] R0
 set miss_width [expr {[[[lindex $miss_table 0] getMaster] getWidth] / double($dbu)}]
-place_macro_at [lindex $miss_table 0] [expr {$west_x + $rf_width - $miss_width}] [expr {$core_bottom + $tlb_south + 2 * $rf_height}] MY
+place_macro_at [lindex $miss_table 0] [expr {$west_x + $rf_width - $miss_width}] [expr {$core_bottom + $tlb_south + 2 * ($rf_height + $buffer_row_gap)}] MY

@@ -14,8 +14,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # Straps
-# They run over the macros too, since the macros block only M1 to M4.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# They run over the macros too, since the macros block only M1 to M4, and
+# they are the macros' only feed. At a 5.4 um pitch, sign-off read 2.8% of
+# drop at the miss table's pins against 1.1% in the cells beside it, since
+# a narrow register file meets only one pair. The kit's own 2.16 um pitch
+# crosses each macro two and a half times as often.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Mesh
@@ -23,7 +27,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # down to M5 land their M6 pads clear of the M6 straps. At a 10.8 um pitch
 # the worst static drop at SS, with the specification's macro power, was
 # 1.4% on either rail; at 21.6 um it was 2.4%, next to the TLB ways.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.749
+# The stack from M5 to M8 leaves an M6 pad as tall as the M8 strap, and
+# M6 may be at most 640 nm wide (M6.W.2), so M8 is 0.544 um wide about the
+# same centre lines.
+add_pdn_stripe -grid core -layer M8 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 3.277
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 
 # Vias
