@@ -915,9 +915,14 @@ A buffer word is 256 bits in four 64-bit lanes. Lane l of every bank (bits
 data and its read mux. They therefore form a group of two by two around one
 10 um channel with their pins facing it. Banks 0 and 2 stand on the west side
 of the channel (MY) and banks 1 and 3 on its east side (R0), with banks 0 and
-1 in the north row. The four groups run west to east with their backs
-abutting, lane 0 flush with the west core edge and every group flush with the
-north core edge. The buffer is 173.8 x 84.0 um and leaves a strip of 55.6 um
+1 in the north row. The four groups run west to east back to back, lane 0
+flush with the west core edge and every group flush with the north core edge.
+Neighbouring macros stand 0.192 um (four M4 pitches) apart rather than
+abutting, both between the lanes and between the rows, and so do the macros
+of a translation column. A macro's lowest pin lies 48 nm above its edge,
+closer than the M4 wide-metal spacing to the obstruction of an abutting macro
+(run r07 had eight such markers), and the move onto the tracks could make
+abutting macros overlap by a few nanometres. The buffer is 173.8 x 84.0 um and leaves a strip of 55.6 um
 below it and 52.0 um of core east of it.
 
 The four TLB ways are read together, so they face one 10 um channel in two
@@ -1029,16 +1034,20 @@ pins. On M7 the grid has only the via landings between M5 and M8.
      - along the rows
    * - M5 straps
      - 0.12 um
-     - 5.4 um
+     - 2.16 um
      - vertical
    * - M6 straps
      - 0.288 um
      - 5.4 um
      - horizontal
-   * - M8, M9 mesh
+   * - M8 mesh
+     - 0.544 um
+     - 10.8 um
+     - horizontal
+   * - M9 mesh
      - 1.6 um
      - 10.8 um
-     - horizontal (M8), vertical (M9)
+     - vertical
 
 Static IR drop must stay within 2.5% of the supply on each rail. The drop is
 estimated with 3 mW for each 256x64 macro and 1.5 mW for each two-port
@@ -1048,6 +1057,14 @@ gave a worst drop of 2.4% with the mesh at 21.6 um, next to the TLB ways, and
 for the M8 and M9 mesh, 1.0% for the M5 and M6 straps and their vias, and
 1.0% for the rails. These figures are estimates until the routed block's
 power analysis.
+
+The sign-off analysis of run r07, with the workload's own macro power (5.4
+mW for each 256x64 macro in the typical-only Liberty, against the 3 mW
+planned), read 2.9% at the miss table's pins and 1.1% in the cells beside
+it. A register file is narrow and met only one pair of M5 straps at the 5.4
+um pitch of that run, so the M5 straps now use the kit's 2.16 um pitch. The
+stack from M5 to M8 leaves an M6 pad as tall as the M8 strap, and M6 may be
+at most 640 nm wide, so M8 is 0.544 um wide where it was 1.6 um.
 
 Clock tree and skew schedule
 ============================
