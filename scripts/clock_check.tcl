@@ -170,10 +170,11 @@ if {[info exists ::env(CLOCK_CHECK_CORNER)]} {
     set tree_pins {}
     set visited {}
     foreach clock [all_clocks] {
-        set nets [get_nets -of_objects [get_ports [get_property $clock sources]]]
+        set nets [get_nets -of_objects [get_property $clock sources]]
         while {[llength $nets]} {
             set net [lindex $nets 0]
             set nets [lrange $nets 1 end]
+            if {$net eq "NULL" || $net eq ""} continue
             set net_name [get_full_name $net]
             if {[dict exists $visited $net_name]} continue
             dict set visited $net_name 1
