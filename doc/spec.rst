@@ -896,6 +896,11 @@ below, from run r03 at ``WDQ_DEPTH`` 6, replace that estimate.
    * - utilization after placement
      - 55%
 
+The RTL is frozen from commit 282d789. Its netlist has 4,163 um2 of cells
+and gives a die of 230.094 x 143.640 um (1.602:1) with a core of 225.774 x
+139.320 um at 53.00% starting utilization. From then on an RTL change needs
+a reason from a report, a review or a failing test.
+
 The outline follows the netlist, so a change of the RTL or of the synthesis
 settings moves it slightly. The floorplan check holds the placed design to
 the aspect ratio and to 53% within half a percent.

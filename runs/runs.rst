@@ -70,6 +70,27 @@ that rest on the macros' typical-only Liberty are estimates.
      - n/a
      - 28,446
      - 17,216
+   * - :doc:`r06_first_routing`
+     - 6157819
+     - detailed route, stopped
+     - not read
+     - not read
+     - +9.9 (clock tree)
+     - 0
+     - unroutable nets, then 8 after 147 min
+     - not read
+     - not read
+   * - :doc:`r07_first_full_pass`
+     - bc06d5d
+     - sign-off
+     - +27.5
+     - 0
+     - +0.4 (FF)
+     - 0
+     - 8 routing markers, 244 M6.W.2
+     - 34,810
+     - 18,019
 
 Design area is cells and macros as OpenROAD reports it (the macros are
-12,508 um2).
+12,508 um2). From r07 on, WNS, TNS and hold are sign-off's on the extracted
+layout, and the cell count is sign-off's placed_cells figure.
