@@ -110,3 +110,56 @@ The clock check reads the arrivals from the routed database with its
 extracted parasitics, one corner per session. An arrival is the midpoint of
 the early and late arrival under the 5% derate, as sign-off takes it, and
 the insertion delay is the late arrival.
+
+Run r07 (commit bc06d5d) gave these arrivals in ps, all within the 80 ps
+window of their schedule and under the 350 ps cap at every sink.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - SS min
+     - SS mean
+     - SS max
+     - SS target
+     - FF mean
+     - FF target
+   * - nominal
+     - 5,507
+     - 217.8
+     - 247.6
+     - 275.0
+     - 270
+     - 166.9
+     - 150
+   * - TLB
+     - 8
+     - 248.2
+     - 248.8
+     - 249.4
+     - 270
+     - 167.7
+     - 150
+   * - buffer
+     - 16
+     - 174.9
+     - 188.9
+     - 210.3
+     - 220
+     - 127.5
+     - 125
+   * - walker
+     - 4
+     - 231.6
+     - 232.0
+     - 232.4
+     - 270
+     - 159.6
+     - 150
+
+A two-port macro has two clock pins, so the TLB group has 8 sinks and the
+walker group 4. The port registers were at most 26.0 ps from the mean wclk
+register arrival at SS and 21.7 ps at FF, against the 45 ps that the
+schedule allows. The nominal group's mean lies 22 ps below its target at SS,
+so the buffer group's offset from it is 59 ps rather than the planned 50.

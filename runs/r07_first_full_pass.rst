@@ -110,7 +110,9 @@ Own checks:
      - **fail**: 1.778 mW idle against 9.156 mW on the workload's frame,
        19.4% (limit 15%)
    * - clock arrivals and schedule
-     - did not run: every session stopped in the script (see below)
+     - pass on the second attempt: latest wclk sink 275.0 ps at SS (cap
+       350), every group within 80 ps of its schedule, port registers at
+       most 26.0 ps from the mean; the first attempt stopped in the script
 
 Diagnosis and fixes
 ===================
@@ -149,8 +151,12 @@ each gets a fine gate. On a placed netlist of the new RTL, the idle
 standard-cell power was 0.14 mW where it had been 0.62 mW on the old one.
 
 Clock check. Every session of the check stopped: the tree trace passed the
-clock's source pins to ``get_ports``, which takes only ports. That is fixed,
-and the check was run again on this database (below).
+clock's source pins to ``get_ports``, which takes only ports, and then took a
+missing net for a net. Both are fixed, and the check was run again on this
+database and passed. Its tree trace still finds no clock tree pins, so it
+would measure no clock-path slew. That part has nothing to judge today,
+since the constraints set no clock-path transition, and sign-off's own
+clock pin slew check passed at 52.8 ps.
 
 Hold. Hold at FF has 0.4 ps of margin. The flow repairs hold with a 10 ps
 margin against placement parasitics, and the routed wires took most of it.
