@@ -161,6 +161,12 @@ clock pin slew check passed at 52.8 ps.
 Hold. Hold at FF has 0.4 ps of margin. The flow repairs hold with a 10 ps
 margin against placement parasitics, and the routed wires took most of it.
 
+The mended clock check was also run on the same database with a copy of
+the schedule whose nominal SS target was lowered from 270 to 150 ps, and it
+failed as it should, on every nominal sink more than 80 ps from 150 ps::
+
+   FAIL u_xlat.u_walker.window[3][1]$_SDFFCE_PN0P_/CLK (nominal) arrives at 252.9 ps at SS, 102.9 from its schedule of 150
+
 What was not checked
 ====================
 
