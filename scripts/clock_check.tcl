@@ -170,7 +170,10 @@ if {[info exists ::env(CLOCK_CHECK_CORNER)]} {
     set tree_pins {}
     set visited {}
     foreach clock [all_clocks] {
-        set nets [get_nets -of_objects [get_property $clock sources]]
+        set nets {}
+        foreach source [get_property $clock sources] {
+            lappend nets {*}[get_nets -quiet [get_full_name $source]]
+        }
         while {[llength $nets]} {
             set net [lindex $nets 0]
             set nets [lrange $nets 1 end]
@@ -184,7 +187,10 @@ if {[info exists ::env(CLOCK_CHECK_CORNER)]} {
                     continue
                 }
                 lappend tree_pins $pin
-                if {[get_property $pin is_register_clock]} continue
+                # The tree goes on only through buffers, inverters and clock
+                # gates. Every other cell on a clock net is a sink, macros
+                # included, whose outputs are data.
+                if {![regexp {^(BUF|HB|INV|CKINV|ICG)} [get_property [$pin instance] ref_name]]} continue
                 foreach output [get_pins -quiet -of_objects [$pin instance] -filter "direction == output"] {
                     lappend tree_pins $output
                     lappend nets {*}[get_nets -quiet -of_objects $output]
