@@ -153,10 +153,11 @@ standard-cell power was 0.14 mW where it had been 0.62 mW on the old one.
 Clock check. Every session of the check stopped: the tree trace passed the
 clock's source pins to ``get_ports``, which takes only ports, and then took a
 missing net for a net. Both are fixed, and the check was run again on this
-database and passed. Its tree trace still finds no clock tree pins, so it
-would measure no clock-path slew. That part has nothing to judge today,
-since the constraints set no clock-path transition, and sign-off's own
-clock pin slew check passed at 52.8 ps.
+database and passed. Its tree trace found no clock tree pins in that run,
+so it could have measured no clock-path slew. That part had nothing to judge,
+since the constraints set no clock-path transition, and sign-off's own clock
+pin slew check passed at 52.8 ps. The trace was mended afterwards and finds
+11,795 tree pins on this database at TT.
 
 Hold. Hold at FF has 0.4 ps of margin. The flow repairs hold with a 10 ps
 margin against placement parasitics, and the routed wires took most of it.
