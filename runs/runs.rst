@@ -90,6 +90,16 @@ that rest on the macros' typical-only Liberty are estimates.
      - 8 routing markers, 244 M6.W.2
      - 34,810
      - 18,019
+   * - :doc:`r08_second_full_pass`
+     - 37c931d
+     - sign-off
+     - +17.7
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0 routing, 0 DRC
+     - 34,332
+     - 17,980
 
 Design area is cells and macros as OpenROAD reports it (the macros are
 12,508 um2). From r07 on, WNS, TNS and hold are sign-off's on the extracted
