@@ -163,3 +163,8 @@ walker group 4. The port registers were at most 26.0 ps from the mean wclk
 register arrival at SS and 21.7 ps at FF, against the 45 ps that the
 schedule allows. The nominal group's mean lies 22 ps below its target at SS,
 so the buffer group's offset from it is 59 ps rather than the planned 50.
+
+Run r08 (commit 37c931d) kept every group within its window too: at SS the
+nominal group spans 206.6 to 268.2 ps (mean 240.7), the buffer macros 179.2
+to 199.8, the TLB ways 227.1 to 228.6 and the walker macros 239.7 to 240.6,
+and the port registers lie at most 21.0 ps from the mean.

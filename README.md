@@ -69,7 +69,7 @@ clock buffer beside it, inserted by the ECO stage, is the next step; the row
 stands in `signoff/pending`. The r08 sign-off itself ran with the r07
 pending rows still listed, so its verdict was SIGNOFF FAIL, and `make
 signoff` has not yet been run once from a clean checkout on this commit.
-Hold at FF has 1.6 ps of margin. The DRC deck samples 69 of the die's 345
+Hold at FF has 1.6 ps of margin. The DRC deck sampled 72 of the die's 360
 windows. The placed count stays at 57% of the 50,000 estimate at the
 largest `WDQ_DEPTH`, and nothing is added to reach it. Timing and power
 through the macros rest on typical-only views and are estimates.
