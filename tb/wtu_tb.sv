@@ -1742,6 +1742,9 @@ module wtu_tb;
     bit [31:0] data;
     int aw_before;
     bit found;
+    bit late;
+    int rewalked;
+    int released;
     power_on();
     u_axi.read_latency = 40;
     u_axi.write_latency = 40;
@@ -1841,6 +1844,22 @@ module wtu_tb;
     u_axi.read_latency = 16;
     for (int delay = 0; delay < 8; delay++) begin
       flush_storm(delay);
+    end
+
+    // The sweep must reach both sides of the release, or it missed the cycle between them
+    rewalked = 0;
+    released = 0;
+    for (int delay = RELEASE_SWEEP_FIRST; delay <= RELEASE_SWEEP_LAST; delay++) begin
+      flush_at_release(delay, late);
+      if (late) begin
+        rewalked++;
+      end else begin
+        released++;
+      end
+    end
+    if (rewalked == 0 || released == 0) begin
+      fail($sformatf("flush at a line release: %0d sweep steps flushed before the release and %0d in or after it, need both",
+                     rewalked, released));
     end
   endtask
 
@@ -1950,6 +1969,144 @@ module wtu_tb;
     if (u_axi.ar_total != 0) begin
       fail($sformatf("flush storm with delay %0d: %0d reads for pages that the TLB holds", delay, u_axi.ar_total));
     end
+  endtask
+
+  // A flush in the cycle that issues a line's last burst. A flush written
+  // while another waits for its B responses starts a fixed number of cycles
+  // after the B that completes the first, and the last burst of line 1 waits
+  // under the outstanding limit for a later B. Sweeping the gap between the
+  // two B responses moves the second flush from before to after that burst.
+  // A flush returns every live slot to wait for a lookup, and a released slot
+  // is emptied unless a lookup, a queued miss or a walk is attached. With one
+  // lookup per cycle, at most one of line 1's pages can be walked after its
+  // last burst. Walks that started before it read their leaf before it, since
+  // they start in page order and every read has the same latency.
+  localparam int RELEASE_SWEEP_FIRST = 2;
+  localparam int RELEASE_SWEEP_LAST = 8;
+
+  task automatic flush_at_release(input int delay, output bit late);
+    frame_t f;
+    counters_t prior;
+    bit [35:0] pages [$];
+    bit [39:0] leaves [$];
+    bit [35:0] last_page;
+    bit [39:0] last_leaf;
+    bit [39:0] last_burst;
+    bit [1:0] state;
+    bit [27:0] ppn;
+    longint flushed_at;
+    longint completed_at;
+    longint issued_at;
+    realtime deadline;
+    bit found;
+    int walked;
+    string outcome;
+    string what;
+    what = $sformatf("flush at a line release, delay %0d", delay);
+
+    // Lines of 1056 pixels from page offset FC0 touch three pages each
+    f = make_frame(new_region(12'hFC0), 16384, 1056, 2, new_root());
+    map_frame(f);
+    frame_pages(f, 0, 2, pages);
+    if (pages.size() != 6) begin
+      fail($sformatf("%s: the two lines touch %0d pages, not 6", what, pages.size()));
+    end
+    foreach (pages[i]) begin
+      leaves.push_back(leaf_of(f, pages[i]));
+    end
+    last_page = pages[5];
+    u_axi.walk(f.root, last_page, state, ppn, last_leaf);
+    last_burst = {ppn, 12'd0};
+
+    // Every B held: line 0 fills the outstanding limit
+    read_counters(prior);
+    u_axi.clear_record();
+    u_pixel.clear();
+    load_translations(f);
+    u_axi.b_hold = 1;
+    start_frame(f);
+    queue_frame(f);
+    wait_holding(100000);
+    reg_write(REG_CTRL, irq_mask);
+    rclk_cycles(12);
+    u_pixel.hold_last = 0;
+    u_pixel.wait_empty(100000);
+    deadline = $realtime + 20000.0;
+    while (u_axi.aw_total < 65 || u_axi.reads.size() != 0) begin
+      @(posedge wclk);
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: %0d bursts and %0d reads open, expected 65 bursts and no read",
+                       what, u_axi.aw_total, u_axi.reads.size()));
+      end
+    end
+    repeat (200) @(posedge wclk);
+
+    // The first flush waits for the 65 B responses, and walks the six pages again
+    flushed_at = u_axi.cycle;
+    reg_write(REG_FLUSH, 32'h1);
+    rclk_cycles(12);
+    expect_reg(REG_FLUSH, 32'h1, 32'h1, $sformatf("%s: FLUSH_BUSY with the first flush's bursts open", what));
+    deadline = $realtime + 20000.0;
+    do begin
+      @(posedge wclk);
+      found = u_axi.reads.size() == 0;
+      foreach (leaves[i]) begin
+        if (reads_since(leaves[i], flushed_at) == 0) begin
+          found = 0;
+        end
+      end
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: the first flush did not walk the six pages again", what));
+      end
+    end while (!found);
+
+    // The second flush waits behind the first
+    reg_write(REG_FLUSH, 32'h1);
+    rclk_cycles(12);
+    if (u_axi.aw_total != 65 || u_axi.b_total != 0) begin
+      fail($sformatf("%s: %0d bursts and %0d B responses before the release, expected 65 and none",
+                     what, u_axi.aw_total, u_axi.b_total));
+    end
+
+    // 64 B responses let all but line 1's last three bursts issue. The 65th
+    // completes the first flush and lets the third to last go, the 66th the
+    // next to last, and the 67th, delay cycles later, the last.
+    completed_at = u_axi.cycle + 20 + 4 * 64 + 60;
+    for (int k = 0; k < 64; k++) begin
+      u_axi.b_release.push_back(u_axi.cycle + 20 + 4 * k);
+    end
+    u_axi.b_release.push_back(completed_at);
+    u_axi.b_release.push_back(completed_at + 1);
+    u_axi.b_release.push_back(completed_at + delay);
+    deadline = $realtime + 20000.0;
+    while (u_axi.b_total < 67) begin
+      @(posedge wclk);
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: only %0d of 67 released B responses taken", what, u_axi.b_total));
+      end
+    end
+    u_axi.b_hold = 0;
+    wait_drained(100000);
+
+    issued_at = u_axi.last_at(u_axi.aw_log, last_burst);
+    if (issued_at < 0) begin
+      fail($sformatf("%s: line 1's last burst at PA %h was never issued", what, last_burst));
+    end
+    walked = 0;
+    for (int i = 3; i < 6; i++) begin
+      if (reads_since(leaves[i], issued_at) != 0) begin
+        walked++;
+      end
+    end
+    if (walked > 1) begin
+      fail($sformatf("%s: %0d pages of line 1 walked after its last burst was issued in cycle %0d, at most 1 allowed",
+                     what, walked, issued_at));
+    end
+    late = reads_since(last_leaf, completed_at) > reads_since(last_leaf, issued_at);
+    outcome = late ? "its page walked again before it" : "its page not walked again";
+    note($sformatf("%s: last burst %0d cycles after the first flush completed, %s, %0d of its pages walked after it",
+                   what, issued_at - completed_at, outcome, walked));
+    check_frame(prior, -1, 1, what);
   endtask
 
   task automatic wait_flush(input real timeout_ns);

@@ -85,6 +85,8 @@ module wtu_tb_axi (
   int        w_stall_pct;
   int        ar_stall_pct;
   bit        w_hold;
+  bit        b_hold;
+  longint    b_release [$];
   int        read_latency_at [bit [39:0]];
   bit        read_error_at [bit [39:0]];
   bit        write_error_page [bit [27:0]];
@@ -187,6 +189,7 @@ module wtu_tb_axi (
     w_stall_pct = 0;
     ar_stall_pct = 0;
     w_hold = 0;
+    b_hold = 0;
     chaos = 0;
     stray_reads = 0;
     watch_read = 0;
@@ -451,6 +454,7 @@ module wtu_tb_axi (
       end
       outstanding = 0;
       last_response = 0;
+      b_release.delete();
       aw_accepted = 0;
       w_accepted = 0;
       watch_armed = 0;
@@ -623,8 +627,13 @@ module wtu_tb_axi (
       end
       busy = 0;
     end
-    if (!busy && wait_response.size() > 0 && wait_response[0].cycle <= cycle) begin
+    // Under b_hold a response leaves only at a cycle that the test has released
+    if (!busy && wait_response.size() > 0 && wait_response[0].cycle <= cycle
+        && (!b_hold || (b_release.size() > 0 && b_release[0] <= cycle))) begin
       write_burst_t done;
+      if (b_hold) begin
+        void'(b_release.pop_front());
+      end
       done = wait_response.pop_front();
       bresp_q <= done.error ? 2'b10 : 2'b00;
       busy = 1;
