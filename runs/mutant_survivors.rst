@@ -4,10 +4,12 @@ Survivors of the mutant check
 
 The mutant check left five survivors, four of the 30 mutants drawn over all
 modules and one of the 20 in control logic. We read each one against the
-specification and the interface specification and either proved it
-equivalent or worked out why no bench run reaches it. Three are equivalent
-and two remain open. Survivor 8 as its text reads (the whole condition stuck
-at 0) is not equivalent, so the bench now has two steps that catch it.
+specification and the interface specification, and either proved it
+equivalent, caught it with a new bench step, or worked out why no check at
+the ports can catch it. Three are equivalent, survivor 27 is now caught, and
+survivor 15 remains open because the specifications leave its outcome free.
+Survivor 8 as its text reads (the whole condition stuck at 0) is not
+equivalent, so the bench has two steps that catch it.
 
 .. list-table::
    :header-rows: 1
@@ -50,32 +52,58 @@ at 0) is not equivalent, so the bench now has two steps that catch it.
    * - 15, ``wtu_xlat.v:251``, ``~flush_req`` stuck at 1 in ``idle``
      - ``idle`` can rise one cycle after a flush request instead of two
        cycles after the flush. Only the control unit's drain test reads it
-       (the gate enable is held open by FLUSH_BUSY through the flush). The
-       frame then ends up to two cycles early, and if a stopped frame left
-       resolved slots, BUSY falls while the flush's repeated walks of them
-       are still in flight.
-     - Open. It needs the last B of a draining frame to land in the one
-       cycle in which the flush request reaches the translation unit. The
-       bench can only place a flush through the ring, which the interface
-       specification allows to take up to 12 rclk cycles, and the status it
-       reads is up to 10 rclk cycles old.
-     - An instrumented copy showed the changed ``idle`` in every run
-       (1 to 13 times), but never while a frame was draining with burst
-       issue idle, the only case in which it is read.
+       (the gate enable is held open by FLUSH_BUSY through the flush). A
+       flush request that reaches the translation block in the cycle before
+       a draining frame would end then no longer keeps the frame busy, and
+       the frame ends before the walks that the flush causes.
+     - Open, because the specifications leave this outcome free. Unmutated,
+       a flush request that reaches the translation block one cycle before
+       the drain would end keeps the frame draining until the flush's walks
+       have finished, and one that reaches it in that cycle or later does
+       not. The mutant moves that boundary by one cycle. Neither
+       specification says whether a flush that starts as a frame finishes
+       draining belongs to the drain (the interface specification's table
+       of requests that meet has no such row), and neither gives the cycle
+       from the B that completes one flush to the start of the next. At the
+       ports both outcomes are therefore allowed, and no check can tell on
+       which side of the boundary a given cycle must fall.
+     - An instrumented scratch bench placed a second flush by the B that
+       completes the first, swept the frame's last B from 1 to 10 cycles
+       after that B, and held the flush's leaf reads. Unmutated, STATUS read
+       BUSY 0 with three leaf reads held for gaps 1 to 4, and BUSY 1 from
+       gap 5. With the mutant it read BUSY 0 for gaps 1 to 5 and BUSY 1 from
+       gap 6. The same two outcomes appear, one gap apart.
    * - 27, ``wtu_prefetch.v:252``, bit 1 of ``progress`` inverted in
        ``progress == QUEUED`` (slot 10)
      - On a line release, slot 10 counts PEND as work in flight and QUEUED as
-       none. A released pending slot becomes an orphan, is looked up later,
-       and may be walked again. Its half is refilled a little later. No burst
-       address or data changes.
-     - Open. The QUEUED case cannot occur. A line's last page is looked up
-       after its other pages and a new miss is queued behind any queued one,
-       so the last page never resolves while another page of its line is
-       queued. The PEND case needs an odd line of three or more pages whose
-       last burst is decided in exactly the cycle in which a flush reaches
-       the prefetcher. The bench cannot aim a flush at one cycle.
-     - An instrumented copy printed a release of a pending or queued slot in
-       none of the twelve runs.
+       none. A released pending slot is kept as an orphan and looked up, so
+       the page of a line that has been written is walked again and its half
+       is refilled later. No burst address or data changes.
+     - Caught by the new last step of ``test=flush_remap``. The QUEUED case
+       cannot occur, since a line's last page is looked up after its other
+       pages and a new miss is queued behind any queued one. The PEND case
+       needs a flush in the cycle that issues the last burst of an odd line
+       of three or more pages. A FLUSH written while another flush waits for
+       its B responses starts a fixed number of cycles after the B that
+       completes the first, so the bench places it by that B. Two lines of
+       1056 pixels from page offset FC0 touch three pages each, and line 1's
+       last burst waits under the outstanding limit for a later B. The step
+       sweeps the gap between the two B responses from 2 to 8 cycles, which
+       moves the flush from before that burst to after it. A flush returns
+       every live slot to wait for a lookup, and a released slot with no
+       lookup, queued miss or walk attached is emptied (specification,
+       sections Miss handling and merge, and Flush and stale walks). With one
+       lookup per cycle, at most one of line 1's pages may be walked after
+       its last burst. The step also fails unless the sweep lands on both
+       sides of the release.
+     - With the mutant applied by hand in a scratch copy, the bench fails
+       ``test=flush_remap`` at gap 5, where the flush reaches the prefetcher
+       in the cycle that issues the last burst (``2 pages of line 1 walked
+       after its last burst was issued in cycle 194128, at most 1
+       allowed``). The unmutated bench passes, with one page walked after
+       the last burst at gap 5 and none at the other gaps. Cutting the sweep
+       to gaps 2 to 4 fails the coverage test (``0 sweep steps flushed
+       before the release and 3 in or after it, need both``).
    * - 106, ``wtu_burst.v:231``, the constant 1 of ``job_slot + 1 <
        job_count`` inverted for slot 0
      - On a pop without a push, job entry 0 takes entry 1 even when the
@@ -157,7 +185,16 @@ The whole condition of survivor 8 stuck at 0 was applied to a scratch copy of
 the repository, in which line 152 of ``rtl/wtu_packer.v`` reads ``if (1'b0)
 begin``. ``signoff run signoff/wtu.toml --only bench`` ran there and in the
 repository itself. ``--only mutants`` then ran on the repository with the new
-bench steps.
+bench steps. These are the first four rows below.
+
+For survivors 15 and 27 we applied each mutant by hand to a scratch copy,
+with the bench that has the release sweep. Line 252 of
+``rtl/wtu_prefetch.v`` then compares ``((s == 10) ? (progress ^ 3'b010) :
+progress) == QUEUED``, and line 251 of ``rtl/wtu_xlat.v`` drops the
+``~flush_req`` term. The mutant check's netlist shows that survivor 27 acts on
+both the phase and the orphan flag of slot 10, as the hand copy does. The
+same bench ran on the unmutated RTL in a third copy, and ``--only mutants``
+ran once on the repository. Each run had its own output folder.
 
 .. list-table::
    :header-rows: 1
@@ -166,11 +203,27 @@ bench steps.
      - Result
    * - bench, whole condition of survivor 8 stuck at 0
      - FAIL, 15 of 17 items, ``run/test=disable`` and ``run/test=reset_pclk``
-   * - bench, as committed
+   * - bench, before the release sweep
      - PASS, 17 of 17 items, runs together 8.7 s of simulation
-   * - mutants, as committed
+   * - mutants, before the release sweep
      - PASS, 2 of 2 items, the same five survivors (26 of 30 and 19 of 20)
+   * - bench, survivor 27 applied by hand
+     - FAIL, 16 of 17 items, ``run/test=flush_remap`` (``flush at a line
+       release, delay 5: 2 pages of line 1 walked after its last burst was
+       issued in cycle 194128, at most 1 allowed``)
+   * - bench, survivor 15 applied by hand
+     - PASS, 17 of 17 items, so survivor 15 is not caught
+   * - bench, with the release sweep
+     - PASS, 17 of 17 items, runs together 7.3 s of simulation.
+       ``test=flush_remap`` ends at 251 us, of which the sweep takes 77 us
+   * - mutants, with the release sweep
+     - PASS, 2 of 2 items, 27 of 30 caught (2 others proved equivalent, 1
+       set aside) and 19 of 20. Survivor 27 is caught by
+       ``test=flush_remap``, and survivors 1, 8, 15 and 106 remain
 
 The mutant check still lists survivors 1, 8 and 106, because its own proof
-gives up after about a minute. Survivors 15 and 27 are left for a directed
-test that can place a flush in a given wclk cycle, which the ring cannot do.
+gives up after about a minute (in run r09 it proved survivor 8 itself, so
+its count depends on the machine's load). Survivor 15 stays open for the
+reason in its row. A check for it would first need the specifications to
+say whether a flush that starts as a frame finishes draining belongs to the
+drain.

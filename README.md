@@ -83,11 +83,13 @@ Open:
   the r09 database showed that swapping the three LVT input buffers on the
   worst hold paths to RVT, with no new routing, gives +5.4 ps with setup
   unchanged; that ECO step is the next attempt.
-- Mutant survivors 15 and 27 have neither a test nor a proof. Each needs a
-  flush placed in a chosen wclk cycle, which the ring cannot do.
-  `runs/mutant_survivors.rst` gives the reasons. Survivors 1, 8 and 106 are
-  proved equivalent by `make mutant-proofs`, and sign-off now proves 8
-  itself.
+- Mutant survivor 15 has neither a test nor a proof. It moves by one cycle
+  the point at which a flush that starts as a frame finishes draining still
+  belongs to the drain, and the specifications leave that outcome free.
+  Survivor 27 is now caught by a bench step that places a flush by the B
+  that completes an earlier one. `runs/mutant_survivors.rst` gives the
+  reasons. Survivors 1, 8 and 106 are proved equivalent by `make
+  mutant-proofs`, and sign-off proved 8 itself in r09 but not in every run.
 - Inside the clock tree, a few buffer inputs see more than 60 ps of slew at
   TT (72.2 ps at the input of the free branch's first buffer, which lies 135
   um from its driver). Sign-off holds only register and macro clock pins to
