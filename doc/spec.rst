@@ -1206,11 +1206,16 @@ Hold is repaired to a margin of 10 ps after the tree and again on the routed
 estimates. Detailed routing then costs a few paths part of that margin (run
 r08 ended at +1.6 ps at FF), and flat timing at the chip reads hold inside a
 block a few ps worse than the block alone, so the block should keep at least
-5 ps at FF. The ECO stage extracts the routed block and repairs setup and
-hold misses. Repairing hold there up to a margin, as well, was tried on the
-r08 database and left the detailed router with over 1,600 markers after two
-passes, so the ECO stage repairs only misses for now, and hold at FF keeps
-what routing leaves.
+5 ps at FF. The ECO stage extracts the routed block and first raises every
+hold path under 8 ps by swapping LVT cells on it to RVT, one cell at a time.
+These are data-path buffers and the launching or capturing flops of scan
+connections that run straight from QN to SI. The RVT cell has the same
+layout apart from its implant, so no wire moves. A cell is swapped only if
+each of its pins has 40 ps of setup slack at SS, and a swap that lowers the
+worst setup or hold slack is undone. Repairing hold to a margin with new
+buffers instead was tried on the r08 database and left the detailed router
+with over 1,600 markers after two passes. After the swaps the stage repairs
+only what is still a miss, with buffers and a routing pass.
 
 Sizes and margins
 =================

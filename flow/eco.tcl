@@ -52,8 +52,72 @@ set_propagated_clock [all_clocks]
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 utl::report [format "Before the ECO: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# Hold margin by threshold voltage
+# Chip-level flat timing reads hold a few ps worse than the block alone, so
+# LVT cells on hold paths under the margin become RVT, one at a time. The two
+# flavors share one layout apart from the implant, so no wire moves. A cell
+# is tried only where every pin has room in setup at SS for the slower
+# flavor, and a swap is undone if it lowers the worst setup or hold slack.
+# The RVT flop has a longer setup time, which the room at its inputs covers.
+set hold_swap_margin 8.0
+set swap_setup_room 40.0
+set swaps {}
+for {set round 1} {$round <= 3} {incr round} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_swap_margin \
+            -group_path_count 1000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq ""} {
+                continue
+            }
+            set master [get_property $cell ref_name]
+            if {[string match *_ASAP7_75t_L $master] && ![string match ICG* $master]} {
+                dict set candidates [get_full_name $cell] $master
+            }
+        }
+    }
+    set count [llength $swaps]
+    dict for {name master} $candidates {
+        set setup_room INF
+        foreach pin [get_pins -of_objects [get_cells $name]] {
+            set pin_slack [get_property $pin slack_max]
+            if {$pin_slack ne "INF" && ($setup_room eq "INF" || $pin_slack < $setup_room)} {
+                set setup_room $pin_slack
+            }
+        }
+        set flavor [get_lib_cells -quiet */[string map {_ASAP7_75t_L _ASAP7_75t_R} $master]]
+        if {$flavor eq "" || $setup_room eq "INF" || $setup_room < $swap_setup_room} {
+            continue
+        }
+        replace_cell [get_cells $name] [lindex $flavor 0]
+        set setup_swapped [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set hold_swapped [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        if {$setup_swapped < $setup_before || $hold_swapped < $hold_before} {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+            continue
+        }
+        set hold_before $hold_swapped
+        lappend swaps $name $master
+    }
+    if {[llength $swaps] == $count} {
+        break
+    }
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_before} {
+    utl::error FLW 44 "Setup fell below its value before the threshold swap."
+}
+set channel [open $report_dir/eco_vt_swaps.rpt w]
+foreach {name master} $swaps {
+    puts $channel "$name $master"
+}
+close $channel
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+utl::report [format "After [expr {[llength $swaps] / 2}] LVT to RVT swaps: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 if {$setup_before >= 0 && $hold_before >= $hold_target} {
-    utl::report "Setup is met and hold is above $hold_target ps on the routed database; it is written unchanged."
+    utl::report "Setup is met and hold is above $hold_target ps, so the database is written without new routing."
     write_db $::env(OUT)
     exit
 }
