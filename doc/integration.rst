@@ -45,7 +45,7 @@ those blocks' pins. The block's own skew schedule gives each group's target
 arrival.
 
 The insertion delays below were measured by the clock check on the routed
-and extracted block of run r09. Each is the late arrival (under the 5%
+and extracted block of run r10. Each is the late arrival (under the 5%
 derate) from the clock pin to the register and macro clock pins, in ps. The
 display engine balances wclk against the mean, and the spread is what its
 own skew budget must take.
@@ -205,6 +205,12 @@ is signed off at SS (setup and hold) and FF (hold) with 5% OCV. The macros'
 Liberty views are typical only and carry a 10% derate, so the timing of paths
 through them is an estimate.
 
+The block keeps hold margin at FF for the chip's flat timing, which reads
+hold inside a block a few ps worse than the block alone. In run r10 the
+worst hold slack at FF was +7.0 ps in both modes, and at SS +25.5 ps. The
+ECO stage gets there by swapping LVT cells on the thinnest hold paths to
+RVT, which changes no wire.
+
 Scan
 ====
 
@@ -252,13 +258,13 @@ above. Static IR drop inside the block is held to 2.5% of the supply on each
 rail, measured from the block's own pins, with 3 mW for each of the 16
 single-port macros and 1.5 mW for each of the 6 two-port macros. The chip's
 drop down to the block's pins adds to this, so the chip budget must keep its
-own share for that. In run r09 the block's own static drop was 1.86% of the
+own share for that. In run r10 the block's own static drop was 1.86% of the
 supply on VSS (13.0 mV) and 1.66% on VDD, at the macro powers above, with
 the supply taken at the M9 straps. The worst point lies at the miss table
 macro.
 
 The block's power on the sustained workload, at TT with the workload run's
-activity, was 125.9 mW in run r09, of which the macros take 118.7 mW and the
+activity, was 125.9 mW in run r10, of which the macros take 118.7 mW and the
 standard cells about 7 mW. The macro part rests on the macros' typical-only
 views and is an estimate.
 
@@ -268,7 +274,7 @@ ring logic, the ungated enable and ready registers and the clock trunk up to
 the gates keep switching. The block counts in the phone's standby budget in
 this state, since writeback is off most of the time.
 
-The idle figure of run r09 is 0.911 mW of standard-cell power against 8.047
+The idle figure of run r10 is 0.911 mW of standard-cell power against 8.047
 mW on the sustained workload, 11.3%. Both come from the final netlist with
 the TT parasitics and propagated clocks, read by OpenSTA with the activity of
 a gate-level simulation (``scripts/idle_power.sh``). The idle run sets a
@@ -284,7 +290,7 @@ Estimates and samples
 The macros have typical-only Liberty views, which stand in at every corner
 under a 10% derate. Every timing figure through a macro, and the macros'
 share of power, is therefore an estimate. Sign-off's DRC of this kit reads a
-sample of the die's windows rather than all of them (72 of 360 in r09), so a
+sample of the die's windows rather than all of them (72 of 360 in r10), so a
 marker outside the sampled windows would not be seen. LVS traces the GDS's
 metal and vias to the cells' pins, since the kit has no LVS deck, and the
 macros are black boxes taken as their LEF pins.
@@ -293,7 +299,7 @@ Hand-off views
 ==============
 
 The final stage of the flow writes these views from the routed database of a
-clean checkout. They are built, never committed, and those of run r09 were
+clean checkout. They are built, never committed, and those of run r10 were
 read back by ``make views`` without a miss.
 
 .. list-table::

@@ -169,10 +169,11 @@ nominal group spans 206.6 to 268.2 ps (mean 240.7), the buffer macros 179.2
 to 199.8, the TLB ways 227.1 to 228.6 and the walker macros 239.7 to 240.6,
 and the port registers lie at most 21.0 ps from the mean.
 
-Run r09, the closing run (flow of commit 7546e6c), gave these arrivals in
-ps. Every group is within 80 ps of its schedule at SS and FF, and the latest
-wclk sink arrives at 289.2 ps at SS (late arrival under the 5% derate),
-under the 350 ps cap.
+Run r10, the release run (commit 89236f3), gave these arrivals in ps, the
+same as the closing run r09 to the tenth of a ps, since the two share their
+tree and the ECO stage's threshold swaps do not touch it. Every group is
+within 80 ps of its schedule at SS and FF, and the latest wclk sink arrives
+at 289.2 ps at SS (late arrival under the 5% derate), under the 350 ps cap.
 
 .. list-table::
    :header-rows: 1

@@ -220,6 +220,8 @@ ran once on the repository. Each run had its own output folder.
      - PASS, 2 of 2 items, 27 of 30 caught (2 others proved equivalent, 1
        set aside) and 19 of 20. Survivor 27 is caught by
        ``test=flush_remap``, and survivors 1, 8, 15 and 106 remain
+   * - mutants in run r10 (``make signoff``)
+     - PASS, 2 of 2 items, the same count and the same four survivors
 
 The mutant check still lists survivors 1, 8 and 106, because its own proof
 gives up after about a minute (in run r09 it proved survivor 8 itself, so

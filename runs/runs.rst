@@ -110,6 +110,16 @@ that rest on the macros' typical-only Liberty are estimates.
      - 0 routing, 0 DRC
      - 34,313
      - 17,978
+   * - :doc:`r10_release_run`
+     - 89236f3
+     - sign-off
+     - +17.0
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 routing, 0 DRC
+     - 34,313
+     - 17,978
 
 Design area is cells and macros as OpenROAD reports it (the macros are
 12,508 um2). From r07 on, WNS, TNS and hold are sign-off's on the extracted

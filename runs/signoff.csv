@@ -8,7 +8,7 @@ wtu,core_area_um2,31454.8
 wtu,die_area_um2,33050.7
 wtu,excepted_endpoints,3200
 wtu,exceptions,69
-wtu,hold_slack_ns,0.00126
+wtu,hold_slack_ns,0.007029
 wtu,max_delays_ns,1.111
 wtu,period_ns,1.111
 wtu,power_mw,125.865

@@ -9,52 +9,50 @@ their page is resolved, and writes them over a 256-bit AXI4 master in
 64-byte bursts at 900 MHz. It is one flat block in ASAP7 with 22 SRAM
 macros, built with our own Yosys and OpenROAD Tcl flow.
 
-<img src="runs/r09_final.png" width="450" alt="routed wtu: buffer macros north, translation macros east, logic coloured by unit">
+<img src="runs/r10_final.png" width="450" alt="routed wtu: buffer macros north, translation macros east, logic coloured by unit">
 
-The picture is the routed and filled block of run r09: sixteen buffer macros
+The picture is the routed and filled block of run r10: sixteen buffer macros
 along the north edge, the TLB, walk cache and miss table in two columns in
 the east, logic coloured by unit, fill in grey.
 
 ## Targets and results
 
-Figures come from run r09 in `runs/`, `make signoff RECORD=1` from a clean
-checkout with a fresh build folder, on the flow content of commit 7546e6c
-(RTL frozen at 282d789; the run record says how the checkout was advanced
-during the run). The sign-off command's verdict was **SIGNOFF PASS** (28
-checks passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable), every own check of `make signoff` passed, and `signoff/pending`
-is empty. The block is signed off. One project target beyond sign-off stays
-open: 5 ps of hold margin at FF.
+Figures come from run r10 in `runs/`, `make signoff RECORD=1` from a clean
+checkout of commit 89236f3 with a fresh, empty build folder (RTL frozen at
+282d789). The sign-off command's verdict was **SIGNOFF PASS** (28 checks
+passed; frozen, antenna, rebuilt, levels, faults and record not applicable),
+every own check of `make signoff` passed, and `signoff/pending` is empty.
+The block is signed off, and every project target is met.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| wclk setup at SS (5% OCV, 33 ps uncertainty), both modes | WNS >= 0 | +17.0 ps | r09 |
-| Hold at SS and FF, both modes | >= 0 | +16.0 ps at SS, +1.3 ps at FF | r09 |
-| Hold margin at FF kept for chip-level timing | >= 5 ps | **+1.3 ps** (open, see below) | r09 |
-| Placed cells | about 34,000 (corrected from the first 50,000; `cells` limit 68,000) | 28,482 placed, 34,313 with tree and repair, `WDQ_DEPTH` 6 | r09 |
-| Synthesized cells | at most 102,000 (`cells` x 1.5) | 31,194 (25,625 without buffers and ties) | r09 |
-| SRAM macros | 22 | 22, none overlapping | r09 |
-| Outline | 1.6:1, long side south, 53% at the start; die area at most 33,051 um2 | 230.094 x 143.640 um (1.602:1, 33,051 um2), 53.00% | r09 |
-| wclk insertion delay, every sink | <= 350 ps | 289.2 ps at SS (latest sink, late arrival) | r09 |
-| Arrival against the skew schedule | within 80 ps | every group within it (`doc/skew_schedule.rst`) | r09 |
-| Port registers from the mean arrival | within 45 ps (sign-off: 55.6 ps for wclk) | wclk 18.9 ps, pclk 35.5 ps at SS | r09 |
-| Clock pin slew at TT | at most 60 ps (sign-off) | 28.8 ps, worst of every register and macro clock pin | r09 |
-| Hold-buffer area | under 10% of cell area | 5.85% | r09 |
-| SLVT share | at most 25% of cells | 4.75% | r09 |
-| Idle standard-cell power | at most 15% of full load | 11.3% (0.911 of 8.047 mW) | r09 |
-| Static IR drop per rail | at most 2.5% | 1.86% (VSS, 13.0 mV), 1.66% (VDD) | r09 |
-| Routing | no DRC marker, no overflow | no overflow, 0 markers | r09 |
-| DRC (kit deck) | no class beyond a stock block's | 0 markers in the 72 sampled windows of 360 | r09 |
-| LVS, equivalence, gate-level simulation, crossings | pass | pass | r09 |
-| Scan shift through 16 chains | pass | pass | r09 |
-| Routing layers | signals M1 to M7 | no net above M7 | r09 |
-| Lookups per cycle with work (`lookup_pct`) | 100 | 100 | r09 |
-| W beats per eligible cycle (`wbeat_pct`) | 100 | 100 | r09 |
-| Halt cycles on the workload (`halt_cycles`) | 0 | 0 | r09 |
-| Issue latency, uncontended bursts (`issue_cycles`) | at most 6 cycles | 5 (64 bursts) | r09 |
-| Line and branch coverage of the bench | 90% each | 98.9% lines, 97.9% branches | r09 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 (3 proved equivalent), 19 of 20 | r09 |
-| Workload power at TT | | 125.9 mW, of which macros 118.7 mW (estimate: typical-only views) | r09 |
+| wclk setup at SS (5% OCV, 33 ps uncertainty), both modes | WNS >= 0 | +17.0 ps | r10 |
+| Hold at SS and FF, both modes | >= 0 | +25.5 ps at SS, +7.0 ps at FF | r10 |
+| Hold margin at FF kept for chip-level timing | >= 5 ps | +7.0 ps | r10 |
+| Placed cells | about 34,000 (corrected from the first 50,000; `cells` limit 68,000) | 28,482 placed, 34,313 with tree and repair, `WDQ_DEPTH` 6 | r10 |
+| Synthesized cells | at most 102,000 (`cells` x 1.5) | 31,194 (25,625 without buffers and ties) | r10 |
+| SRAM macros | 22 | 22, none overlapping | r10 |
+| Outline | 1.6:1, long side south, 53% at the start; die area at most 33,051 um2 | 230.094 x 143.640 um (1.602:1, 33,051 um2), 53.00% | r10 |
+| wclk insertion delay, every sink | <= 350 ps | 289.2 ps at SS (latest sink, late arrival) | r10 |
+| Arrival against the skew schedule | within 80 ps | every group within it (`doc/skew_schedule.rst`) | r10 |
+| Port registers from the mean arrival | within 45 ps (sign-off: 55.6 ps for wclk) | wclk 18.9 ps, pclk 35.5 ps at SS | r10 |
+| Clock pin slew at TT | at most 60 ps (sign-off) | 28.8 ps, worst of every register and macro clock pin | r10 |
+| Hold-buffer area | under 10% of cell area | 5.85% | r10 |
+| SLVT share | at most 25% of cells | 4.75% | r10 |
+| Idle standard-cell power | at most 15% of full load | 11.3% (0.911 of 8.047 mW) | r10 |
+| Static IR drop per rail | at most 2.5% | 1.86% (VSS, 13.0 mV), 1.66% (VDD) | r10 |
+| Routing | no DRC marker, no overflow | no overflow, 0 markers | r10 |
+| DRC (kit deck) | no class beyond a stock block's | 0 markers in the 72 sampled windows of 360 | r10 |
+| LVS, equivalence, gate-level simulation, crossings | pass | pass | r10 |
+| Scan shift through 16 chains | pass | pass | r10 |
+| Routing layers | signals M1 to M7 | no net above M7 | r10 |
+| Lookups per cycle with work (`lookup_pct`) | 100 | 100 | r10 |
+| W beats per eligible cycle (`wbeat_pct`) | 100 | 100 | r10 |
+| Halt cycles on the workload (`halt_cycles`) | 0 | 0 | r10 |
+| Issue latency, uncontended bursts (`issue_cycles`) | at most 6 cycles | 5 (64 bursts) | r10 |
+| Line and branch coverage of the bench | 90% each | 98.9% lines, 98.3% branches | r10 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 (survivors 1, 8 and 106 proved equivalent by `make mutant-proofs`) | r10 |
+| Workload power at TT | | 125.9 mW, of which macros 118.7 mW (estimate: typical-only views) | r10 |
 
 The `cells` limit is twice the corrected size of about 34,000 placed cells.
 The first estimate of 50,000 assumed more logic than the design has with
@@ -65,31 +63,25 @@ and nothing is added to reach it.
 
 Closed: the specification and interface documents, the design review table,
 the two protocol models, the full RTL with every macro, the self-checking
-bench with its twelve runs and the reference model (now measuring the issue
-latency), the four-state reset check, constraints for both modes, the whole
-flow from synthesis to GDS and hand-off views (`make final`) with the ECO
-stage, `make signoff`, and `make views`, which reads the hand-off views back.
-Run r09 met every sign-off target: timing in both modes at SS, TT and FF,
-clock pin slew, routing and DRC with no marker, IR drop, idle power, the
-clock schedule, LVS, equivalence, gate-level simulation, crossings, the scan
-shift and the issue latency. The outline is fixed at RTL freeze.
+bench with its twelve runs and the reference model, the four-state reset
+check, constraints for both modes, the whole flow from synthesis to GDS and
+hand-off views (`make final`) with the ECO stage, `make signoff`, and `make
+views`, which reads the hand-off views back. Run r10 met every sign-off
+target and every project target: timing in both modes at SS, TT and FF with
++7.0 ps of hold at FF, clock pin slew, routing and DRC with no marker, IR
+drop, idle power, the clock schedule, LVS, equivalence, gate-level
+simulation, crossings, the scan shift and the issue latency. The outline is
+fixed at RTL freeze.
 
 Open:
 
-- Hold at FF has +1.3 ps of margin, against the 5 ps that chip-level flat
-  timing should have. Repairing hold to a margin in the ECO stage was tried
-  on the r08 database and left the detailed router with over 1,600 markers
-  after two passes, so the ECO stage repairs only misses for now. A probe on
-  the r09 database showed that swapping the three LVT input buffers on the
-  worst hold paths to RVT, with no new routing, gives +5.4 ps with setup
-  unchanged; that ECO step is the next attempt.
 - Mutant survivor 15 has neither a test nor a proof. It moves by one cycle
   the point at which a flush that starts as a frame finishes draining still
   belongs to the drain, and the specifications leave that outcome free.
-  Survivor 27 is now caught by a bench step that places a flush by the B
-  that completes an earlier one. `runs/mutant_survivors.rst` gives the
-  reasons. Survivors 1, 8 and 106 are proved equivalent by `make
-  mutant-proofs`, and sign-off proved 8 itself in r09 but not in every run.
+  Survivor 27 is caught by a bench step that places a flush by the B that
+  completes an earlier one. Survivors 1, 8 and 106 are proved equivalent by
+  `make mutant-proofs`. The sign-off command proves 8 itself in some runs
+  and gives up on it in others (`runs/mutant_survivors.rst`).
 - Inside the clock tree, a few buffer inputs see more than 60 ps of slew at
   TT (72.2 ps at the input of the free branch's first buffer, which lies 135
   um from its driver). Sign-off holds only register and macro clock pins to
@@ -98,11 +90,33 @@ Open:
   Timing and power through the macros rest on typical-only views and are
   estimates. LVS traces metal to the cells' pins, since the kit has no LVS
   deck.
-- Release 1.0 is not yet cut. The hand-off views of r09 have been read back,
-  and `signoff run --release` passed on the r09 database (29 checks passed,
-  see the run record), but a second `make signoff` from a clean checkout of
-  the release commit has not been run to show that it reproduces these
-  figures.
+
+## Release 1.0
+
+Release 1.0 is the first commit that carries this section, tagged `v1.0`.
+Its flow, constraints, RTL and bench are those of commit 89236f3, from which
+run r10 was made. The commits after 89236f3 change only `runs/`, `doc/` and
+this README. Of those files the checks read only `runs/signoff.csv`, which
+r10 wrote, and the target table of the skew schedule, which is unchanged. It
+contains:
+
+- the RTL (frozen at 282d789), the testbench and reference model, the unit
+  benches and the protocol models;
+- the constraints for `func` and `shift`, the flow from synthesis to GDS with
+  its ECO stage, and the sign-off configuration with the locked limits;
+- the hand-off views that `make final` builds from a clean checkout (GDS,
+  LEF, Liberty at SS, TT and FF, the final netlist, SPEF at the three corners
+  and SDC for both modes), which are not committed;
+- the integration notes, the skew schedule and the run records.
+
+Its known limits are the open items above. `make signoff` from a clean
+checkout reproduces its results: r10's synthesized netlist and its clock
+tree and routed databases are byte for byte equal to those of r09, an
+earlier clean run, and the ECO stage's swaps are the only change after
+routing. `signoff run signoff/wtu.toml --release` on the r10 database gave
+`SIGNOFF PASS wtu: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`, and `make views` read the hand-off views back without a
+miss.
 
 ## RTL freeze
 
@@ -133,7 +147,7 @@ views to `build/handoff/`), `make views` (reads the hand-off views back and
 checks their pins, arcs and parasitics against each other and the
 specification), `make signoff` (the whole flow, then `signoff
 run signoff/wtu.toml` and the project's own checks side by side; `RECORD=1`
-renews `runs/signoff.csv`; it took 3 h 22 min in r09), `make
+renews `runs/signoff.csv`; it took 3 h 27 min in r10), `make
 mutant-proofs` (the equivalence proofs of three mutant survivors), and `make
 model` for the protocol models (outside CI; needs the Debian package
 `rumur`).
