@@ -155,7 +155,9 @@ sign-off command, and gave:
 Its record check compared the run's 19 figures with the ``runs/signoff.csv``
 that the sign-off command had just written, and all were within 2%. ``make
 views`` then read the hand-off views back and printed ``views: every check
-passed``.
+passed``. Moved to the release commit 0c37783, which adds this record and
+changes only documents and ``runs/``, the same checkout's ``make final``
+found every stage up to date.
 
 Worst paths
 ===========

@@ -93,7 +93,7 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is the first commit that carries this section, tagged `v1.0`.
+Release 1.0 is commit 0c37783, tagged `v1.0`.
 Its flow, constraints, RTL and bench are those of commit 89236f3, from which
 run r10 was made. The commits after 89236f3 change only `runs/`, `doc/` and
 this README. Of those files the checks read only `runs/signoff.csv`, which
@@ -116,7 +116,8 @@ earlier clean run, and the ECO stage's swaps are the only change after
 routing. `signoff run signoff/wtu.toml --release` on the r10 database gave
 `SIGNOFF PASS wtu: 29 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults`, and `make views` read the hand-off views back without a
-miss.
+miss. In the r10 checkout moved to 0c37783, `make final` found every stage
+up to date.
 
 ## RTL freeze
 
