@@ -65,16 +65,23 @@ wire changes and no routing pass is needed. A cell is tried only if every
 one of its pins has 40 ps of setup slack at SS, and a swap that lowers the
 worst setup or hold slack is undone.
 
-The first version swapped only buffers and launching flops, judging setup
-room at the cell's outputs. On the r09 routed database it took
-``u_wdq.entries[218]``, whose own data input has little room, and the worst
-setup fell from +15.8 to +6.9 ps, because the RVT flop has a longer setup
-time. Reading the room at every pin, inputs included, and undoing any swap
-that lowers the worst slack cured that. On the r09 database the stage then
-swapped three scan input buffers (``scan_in_buffer_4`` to ``_6``) and twenty
-scan flops, the launching or capturing flop of scan connections that run
-straight from QN to SI, and hold at FF rose from +1.7 to +7.0 ps in the ECO
-session with setup unchanged at +15.8 ps.
+The stage took three trials on the r09 routed database in a side checkout.
+The first swapped only data-path buffers. It swapped ``scan_in_buffer_6``
+alone and reached +5.4 ps, because the other thin paths are scan connections
+from a flop's QN straight to the next flop's SI, with no buffer to swap. The
+second also swapped the launching flops of those paths, judging setup room
+at the cell's outputs only, and checked setup once after every swap of a
+round. Setup read -342.4 ps after the swaps, and -327.5 ps after they had
+all been undone, which we have not explained. Swapping the same candidates
+one at a time in a diagnostic session showed that ``u_wdq.entries[218]``
+alone took the worst setup from +15.8 to +6.9 ps. Its own data input, on the
+queue's paths from ``m_axi_wready``, has little room, and the RVT flop has a
+longer setup time. The third trial, which is the stage as committed, reads
+the room at every pin, inputs included, and checks both slacks after each
+swap. It swapped three scan input buffers (``scan_in_buffer_4`` to ``_6``)
+and twenty scan flops, the launching or capturing flop of such connections,
+and hold at FF rose from +1.7 to +7.0 ps in the ECO session with setup
+unchanged at +15.8 ps.
 
 Sign-off
 ========
@@ -230,6 +237,11 @@ database in a side checkout, through a final stage and ``signoff run
 --only slack,clocks,lvs,equiv,electrical,drc``, which passed with the same
 slack figures. The ECO database of that trial and of this run have the same
 MD5 sum.
+
+The second ECO trial's setup reading after it had undone its swaps
+(-327.5 ps against +15.8 ps before) is not explained. The committed stage
+checks both slacks after every swap and stops with an error if setup ends
+below its value before the swaps, so such a state cannot pass unseen.
 
 Inside the clock tree, buffer inputs reach 72.2 ps of slew at TT (the first
 buffer of the free branch, 135 um from its driver), as in r09. Sign-off
