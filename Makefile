@@ -66,7 +66,8 @@ define stage
 	fi
 endef
 
-.PHONY: synth synth-netlist floorplan place cts route eco final views ci-flow ci ci-function ci-layout model mutant-proofs signoff
+.PHONY: synth synth-netlist floorplan place cts route eco final views ci-flow ci ci-function ci-layout model mutant-proofs signoff \
+    eco1-source eco1-synth eco1 eco1-final eco1-views signoff-eco1
 
 # Synthesis
 synth-netlist:
@@ -109,6 +110,45 @@ final: eco
 	    $(call scripts_of,flow/final.tcl) flow/stream_gds.py $(SETTINGS) $(SDC_FILES) $(STAMPS)/eco,\
 	    env IN=$(ECO_DB) OUT=$(FINAL_DB) $(OPENROAD) flow/final.tcl)
 
+# Release 1.1: functional ECO on the 1.0 final database
+# The patched RTL and bench live in a copy. The patched RTL is synthesized
+# only as the reference for equivalence, and the ECO stage edits the 1.0
+# final database. The final stage runs in a folder of its own, whose
+# build/ holds the 1.1 hand-off views, so that the 1.0 views stay.
+ECO1 := build/eco1
+ECO1_CONFIG := signoff/wtu_eco1.toml
+ECO1_PATCHES := eco/wtu_eco1_rtl.patch eco/wtu_eco1_tb.patch
+ECO1_NETLIST := $(ECO1)/synth/wtu_synth.v
+ECO1_DB := $(ECO1)/pnr/5_eco1.odb
+ECO1_RUN := $(ECO1)/run
+ECO1_FINAL_DB := $(ECO1_RUN)/pnr/6_final.odb
+ECO1_HANDOFF := $(ECO1_RUN)/build/handoff
+
+eco1-source:
+	$(call stage,eco1_source,$(ECO1)/design.json,eco/apply.sh $(ECO1_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv),\
+	    bash eco/apply.sh $(ECO1) $(ECO1_PATCHES))
+
+eco1-synth: eco1-source
+	$(call stage,eco1_synth,$(ECO1_NETLIST),flow/synth.tcl $(SETTINGS) $(STAMPS)/eco1_source,\
+	    env RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO1)/design.json"))["files"]))')" \
+	    OUT=$(ECO1_NETLIST) yosys -c flow/synth.tcl)
+
+eco1: final
+	$(call stage,eco1,$(ECO1_DB),\
+	    flow/eco1.tcl $(SETTINGS) $(SDC_FILES) $(STAMPS)/final,\
+	    env IN=$(FINAL_DB) OUT=$(ECO1_DB) $(OPENROAD) flow/eco1.tcl)
+
+eco1-final: eco1
+	@mkdir -p $(ECO1_RUN)/build $(ECO1_RUN)/pnr
+	@ln -sfn $(CURDIR)/flow $(ECO1_RUN)/flow
+	@ln -sfn $(CURDIR)/constraints $(ECO1_RUN)/constraints
+	$(call stage,eco1_final,$(ECO1_FINAL_DB),\
+	    $(call scripts_of,flow/final.tcl) flow/stream_gds.py $(SETTINGS) $(SDC_FILES) $(STAMPS)/eco1,\
+	    (cd $(ECO1_RUN) && env IN=$(CURDIR)/$(ECO1_DB) OUT=pnr/6_final.odb $(OPENROAD) flow/final.tcl))
+
+eco1-views: eco1-final
+	python3 scripts/read_views.py $(ECO1_HANDOFF)
+
 # Hand-off views, read back as chip integration reads them
 views: final
 	python3 scripts/read_views.py build/handoff
@@ -131,9 +171,13 @@ SIGNOFF_CORES ?= 6
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
-ci-function:
+# Release 1.0 keeps its bench, and the shipping release 1.1 gets the
+# coverage and mutant checks on its patched RTL and bench.
+ci-function: eco1-source
 	bash scripts/xcheck.sh
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	env DESIGN=$(ECO1)/design.json OUT=build/xcheck_eco1 bash scripts/xcheck.sh
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ci-function
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco1
 
 ci-layout: ci-flow
 	env IN=$(PLACE_DB) $(OPENROAD) scripts/check_floorplan.tcl
@@ -148,34 +192,25 @@ model:
 mutant-proofs:
 	bash tests/mutants/run.sh
 
-# Sign-off of the final layout
-# The command runs every check in both modes. The project's own scripts
-# measure what it does not: clock arrivals against the insertion cap and
-# the skew schedule, hold-buffer area and SLVT share, the floorplan
-# targets, the scan shift through every chain, idle power and the
-# four-state reset check. They run beside the command, every one runs, and
-# the target fails at the end if any of them failed. RECORD=1 renews
-# runs/signoff.csv.
-SIGNOFF_OUT := build/signoff/wtu
-OWN_CHECKS := build/signoff/own
-
-signoff: final
-	@mkdir -p $(OWN_CHECKS)
-	@rm -f $(OWN_CHECKS)/failed; \
-	run() { name=$$1; shift; echo "signoff: $$name started"; \
-	    if "$$@" > $(OWN_CHECKS)/$$name.log 2>&1; then \
-	        echo "signoff: $$name passed"; \
-	    else \
-	        tail -n 20 $(OWN_CHECKS)/$$name.log; echo $$name >> $(OWN_CHECKS)/failed; \
-	    fi; }; \
-	run command signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) --out $(SIGNOFF_OUT) & \
-	run clocks env IN=$(FINAL_DB) OUT=$(OWN_CHECKS)/clock_check.rpt $(OPENROAD) scripts/clock_check.tcl & \
-	run area env IN=$(FINAL_DB) OUT=$(OWN_CHECKS)/area_check.rpt $(OPENROAD) scripts/area_check.tcl & \
-	run floorplan env IN=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl & \
-	run scan env IN=build/handoff/wtu.v OUT=$(OWN_CHECKS)/scan_shift.rpt bash scripts/scan_shift.sh & \
-	run idle env OUT=$(OWN_CHECKS)/idle_power.rpt bash scripts/idle_power.sh & \
-	run xcheck bash scripts/xcheck.sh & \
-	wait; \
-	tail -n 3 $(OWN_CHECKS)/command.log; \
-	if [ -s $(OWN_CHECKS)/failed ]; then echo "signoff: failed: $$(sort $(OWN_CHECKS)/failed | tr '\n' ' ')"; exit 1; fi; \
-	echo "signoff: every check passed"
+# Sign-off of the final layouts, 1.0 and the 1.1 ECO
+# Each level runs the command and the project's own checks
+# (scripts/signoff_level.sh). The 1.0 checks run while the ECO is built,
+# and the ECO's after them, so that the two never write runs/signoff.csv at
+# once. Both levels always run, and the target fails at the end if either
+# failed.
+signoff:
+	@rm -f build/signoff/failed_levels
+	@$(MAKE) --no-print-directory final
+	@mkdir -p build/signoff
+	@( bash scripts/signoff_level.sh wtu $(CONFIG) $(FINAL_DB) build/handoff design.json \
+	    || echo wtu >> build/signoff/failed_levels ) & \
+	( $(MAKE) --no-print-directory eco1-final eco1-synth || echo eco1_build >> build/signoff/failed_levels ); \
+	wait
+	@if ! grep -qx eco1_build build/signoff/failed_levels 2>/dev/null; then \
+	    bash scripts/signoff_level.sh wtu_eco1 $(ECO1_CONFIG) $(ECO1_FINAL_DB) $(ECO1_HANDOFF) $(ECO1)/design.json \
+	        || echo wtu_eco1 >> build/signoff/failed_levels; \
+	fi
+	@if [ -s build/signoff/failed_levels ]; then \
+	    echo "signoff: failed: $$(tr '\n' ' ' < build/signoff/failed_levels)"; exit 1; \
+	fi
+	@echo "signoff: every check passed on both levels"

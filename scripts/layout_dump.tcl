@@ -8,6 +8,12 @@ puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 set core [$block getCoreArea]
 puts $out "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
 
+# Cells to mark, such as those of an ECO, as glob patterns in MARK
+set marks {}
+if {[info exists ::env(MARK)]} {
+    set marks $::env(MARK)
+}
+
 # Instances, grouped by their top-level unit (translation units one level deeper)
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -31,6 +37,12 @@ foreach inst [$block getInsts] {
         set unit [lindex $parts 0]
     }
     puts $out "$kind $unit [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getOrient]"
+    foreach pattern $marks {
+        if {[string match $pattern $name]} {
+            puts $out "mark $unit [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+            break
+        }
+    }
 }
 
 foreach bterm [$block getBTerms] {

@@ -15,9 +15,9 @@ for argument in "$@"; do
     esac
 done
 
-work=build/scan
+work=${WORK:-build/scan}
 if [ -n "$damage" ]; then
-    work=build/scan/bad_$damage
+    work=${WORK:-build/scan}/bad_$damage
 fi
 report=${OUT:-$work/scan_shift.rpt}
 mkdir -p "$work" "$(dirname "$report")"

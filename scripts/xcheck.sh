@@ -8,10 +8,11 @@ bench=${BENCH:-tests/xcheck/wtu_xcheck_tb.v}
 mkdir -p "$out"
 
 command -v iverilog >/dev/null || { echo "XCHECK FAIL: iverilog not found"; exit 1; }
-test -f design.json || { echo "XCHECK FAIL: design.json missing"; exit 1; }
+design=${DESIGN:-design.json}
+test -f "$design" || { echo "XCHECK FAIL: $design missing"; exit 1; }
 
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-test -n "$rtl" || { echo "XCHECK FAIL: no RTL files in design.json"; exit 1; }
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+test -n "$rtl" || { echo "XCHECK FAIL: no RTL files in $design"; exit 1; }
 
 # Macro and clock-gate cell models for simulation only
 models="rtl/models/fakeram_256x64.v rtl/models/fakeregfile_64x64.v rtl/models/fakeregfile_32x46.v rtl/models/ICGx1_ASAP7_75t_R.v"
