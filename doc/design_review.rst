@@ -6,10 +6,11 @@ The plan was reviewed against the requirements by working concrete cases
 through it and recomputing its budgets. Rows R1 to R13 are the faults found
 then. Rows S1 to S5 are cases found by a second reading of the plan. Rows V1
 and V2 are faults that verification found later in the RTL, where the fix
-changed a rule of the specification. Each row gives the failing case, its
+changed a rule of the specification. Rows F1 to F4, in the section below,
+are faults found in release 1.0. Each row gives the failing case, its
 severity, the fix now in the specification or the reason for none, and what
 covers it: a bench run (``test=``), a protocol model, a unit bench under
-``tests/unit``, or a check of the flow or of sign-off. The table names
+``tests/unit``, or a check of the flow or of sign-off. The tables name
 coverage only. Results are in the run records.
 
 .. list-table::
@@ -198,3 +199,77 @@ coverage only. Results are in the run records.
      - ``capture`` is a register in ``wtu_ctrl``, set on entering the active
        state and cleared on leaving it.
      - sign-off ``crossings`` check (one flop into each synchronizer)
+
+Review of release 1.0
+=====================
+
+Release 1.0 was read again for functional faults, against the requirements,
+the specification and the interface specification, with short simulations of
+the packer, the ingress and the bench with added steps. Release 1.1 fixes F1,
+F2 and F4 by a functional ECO, and the interface specification states F3 as
+a limit. The covering steps of F1, F2 and F4 must fail on release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - A first pair carries ``pix_sof`` and ``pix_eol``, with WIDTH 1024. In
+       S_WAIT_SOF the packer pops it, although it enters S_PAD with
+       ``held`` set as for a short end in S_LINE. ``pix_halt`` falls about 4
+       pclk cycles into the pad, the pixel FIFO overruns after 8 pairs, and
+       the pad's end pops line 1's first pair. A bench copy with this case
+       fails from the beat of line 1's first burst on.
+     - high
+     - The pop in S_WAIT_SOF leaves a first pair that ends its line in the
+       FIFO until the pad ends, as S_LINE does for a short end.
+     - ``test=framing`` (a one-pair first line, then full lines, every beat
+       checked)
+   * - F2
+     - ``stop`` is the level of ENABLE 0 in wclk, and the packer reads it
+       only at a line end. CTRL = 0 and then CTRL = ENABLE within a line
+       leave ENABLE 0 in wclk for about 54 to 108 cycles of a 3840-pixel
+       line's 5,800, so the disable is lost and the frame runs to HEIGHT
+       lines. ``rrst_n`` alone with ENABLE written again before the line
+       ends does the same.
+     - high
+     - A disable that wclk sees while a frame is busy is held until the
+       frame is back in idle. The interface specification states the
+       outcome of a disable and a re-enable within one line.
+     - ``test=disable`` (disable and re-enable within one line, the frame
+       must end at that line with FRAME_DONE and no later write),
+       ``test=reset_rclk`` (the same after ``rrst_n`` alone)
+   * - F3
+     - Line l+2 enters the slot table only after line l is released, so
+       only two lines are translated at a time. With WIDTH 16, STRIDE 4096
+       and R and B latencies of 100 cycles, a line needs about 56 wclk
+       cycles of translation against 24 of pixels, and ``pix_halt`` rises
+       after about 1,200 lines. 32-pixel lines over 3,000 lines also halt,
+       and 48-pixel lines do not.
+     - medium
+     - None in an ECO, because it needs more than two lines in translation,
+       an architecture change. The interface specification states the
+       narrowest line for which ``pix_halt`` stays 0 with a miss on every
+       page, as a known limit.
+     - ``test=lookup_rate`` (1,300 lines of 40 pixels, a new page on every
+       line, ``pix_halt`` never 1 and no growing backlog), and the same
+       phase at 16 pixels with ``+narrow_width=16``, kept out of the twelve
+       runs as a listed miss
+   * - F4
+     - A frame stopped by a disable leaves the slots of its next line
+       resolved. A FLUSH while disabled returns them to pending, and their
+       pages are walked, four reads each, while BUSY reads 0, which delays
+       IDLE. The same slots leave the outcome of a flush that meets a
+       draining frame open (mutant survivor 15).
+     - medium
+     - The frame's end releases both halves of the slot table. The
+       interface specification states that a flush while disabled issues no
+       read, and the outcome of a flush that meets a draining frame.
+     - ``test=disable`` (a frame stopped by a disable, then FLUSH while
+       disabled, no AR may issue, and a flush swept across the drain of a
+       frame stopped by a disable, no AR after the flush is written)

@@ -354,3 +354,37 @@ A few things in the views are worth knowing before they are read in:
 * The obstructions cover the whole outline on M8 and M9 as well, so no chip
   wiring crosses the block on those layers. The chip grid connects to the
   block's VDD and VSS straps on M9.
+
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0. Its
+behaviour at the ports differs from release 1.0 only as the interface
+specification states (section Errata of release 1.0). Integration takes the
+views of release 1.1 again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Release 1.1
+   * - GDS
+     - new
+   * - LEF
+     - the pins and outline of release 1.0, so the chip floorplan stays as
+       it is
+   * - Liberty
+     - new, at each corner
+   * - netlist
+     - new
+   * - SPEF
+     - new
+   * - SDC
+     - unchanged, since the ECO adds no port, clock or crossing
+
+The port timing of release 1.1 is the one stated by its own Liberty views.
+PORT_TIMING_TBD
+
+The scan chains keep the order and length given above, since the one flop
+that the ECO adds is a plain flop outside every chain.

@@ -4,9 +4,10 @@ Writeback translation unit: interface
 
 The unit has four interfaces: a pixel port from the composition engine in
 pclk, an AXI4 master towards the NoC in wclk, the register ring in rclk, and
-the scan ports. This document states what is seen at them, fully enough to
-verify the unit from its ports. How the unit works inside is described in the
-specification.
+the scan ports. This document states what is seen at them in release 1.1,
+fully enough to verify the unit from its ports. Where release 1.0 behaves
+otherwise, the section Errata of release 1.0 gives what it does. How the unit
+works inside is described in the specification.
 
 Parameters
 ==========
@@ -340,10 +341,37 @@ sends at most 4 more pairs, which is its 4-cycle response, and then none until
 a pair offered in a cycle in which ``pix_halt`` is 1 is accepted like any
 other.
 
-``pix_halt`` is 1 while the pclk or the wclk logic is in reset and while the
-buffer is at its halt level. It is 0 while writeback is disabled, and pairs
-are then dropped. With a TLB miss on every page and the fabric latencies
-below, ``pix_halt`` stays 0 for a whole frame at two pixels per pclk.
+``pix_halt`` is 1 while the pclk or the wclk logic is in reset, while the
+buffer is at its halt level, and from the second pclk cycle after the
+``pix_eol`` of a short line until that line has been padded (section
+Framing). It is 0 while writeback is disabled, and pairs are then dropped.
+With a TLB miss on every page and the fabric latencies below, ``pix_halt``
+stays 0 for a whole frame of full lines at two pixels per pclk, provided the
+lines are at least as wide as the figure below.
+
+Narrow lines are the exception, because only two lines are in translation at
+a time. The pages of line l+2 are looked up only once every burst of line l
+has been issued or dropped. With a TLB miss on every page, each new page
+needs a walk of four reads at the R latency of 100 wclk cycles (section
+Reads), or one read when the walk cache holds its leaf table, and at most
+the pages of those two lines are walked at once, by the four walkers. When
+every line starts on a new page and the lines are short, the walks fall
+behind the pixels, the buffer fills over many lines and ``pix_halt`` rises.
+No pair is lost, since the source keeps the halt rule.
+
+``pix_halt`` stays 0 with a TLB miss on every page for lines of 40 pixels or
+more. With one new page a line (STRIDE 4096), the walk cache holds the leaf
+table for 512 lines at a time, so a walk is one read of 100 cycles, and the
+lookup, the walk cache, the resolve, the burst issue and the refill of the
+table half add about 14 cycles. Two lines in translation then take about 114
+wclk cycles, or 57 a line, and a line of WIDTH pixels arrives in WIDTH / 2
+pclk cycles, 1.515 WIDTH wclk cycles. That gives 38 pixels, and at every
+2 MB boundary a walk of four reads adds about 315 cycles, which 40-pixel
+lines make up within the next 512 lines. Four walkers do not help, since
+only one page of each of the two lines is walked at a time. When every walk
+is four reads (STRIDE of 2 MB or more), a line needs about 217 cycles and the
+narrowest line is about 143 pixels. For example, 16-pixel lines with STRIDE
+4096 keep ``pix_halt`` at 1 for 5,335 pclk cycles over 1,300 lines.
 
 A source that sends more than 4 pairs after ``pix_halt`` rises can lose pairs.
 The line that lost them then ends short and is handled as below.
@@ -400,12 +428,18 @@ a source that starts a frame earlier loses that frame up to its next
        LINE_SHORT is set
    * - more than WIDTH pixels before ``pix_eol``
      - the pixels past WIDTH are dropped and LINE_LONG is set
+   * - ``pix_sof`` and ``pix_eol`` on the first pair
+     - since release 1.1 the first line is a short line of one pair. It is
+       padded to WIDTH like any short line and LINE_SHORT is set, and the next
+       line starts with the pair after it. Release 1.0 lost the next line's
+       first pair (erratum F1).
    * - ``pix_sof`` inside a frame
      - SOF is set, and the pair is taken as an ordinary pair
    * - disable, or the register side reset
      - the frame ends at the end of the line in progress, or at once between
-       lines, once wclk holds ENABLE 0 (for a register-side reset, when the
-       reset values have been sent again)
+       lines, once ENABLE 0 has reached wclk (for a register-side reset, when
+       the reset values have been sent again). ENABLE set to 1 again before
+       that line ends does not undo it.
    * - pixel-side reset
      - the line in progress is padded to WIDTH and LINE_SHORT is set, then the
        frame ends. A frame that has received no pixel stays armed.
@@ -804,15 +838,55 @@ Requests that meet
        one. A flush request that arrives while a flush is in progress runs
        as a second flush after it, and one that arrives while another is
        waiting is merged into it.
-   * - a flush request while writeback is disabled and the clocks gated
-     - The request is held in an ungated register, opens the translation
-       gate and completes. FLUSH_BUSY falls and IDLE returns to 1. A ROOT
-       write while disabled takes effect at the next frame start, which
-       flushes first.
+   * - a flush request while writeback is disabled and BUSY reads 0, with
+       the clocks gated
+     - The request is held in an ungated register, opens the translation gate
+       and completes. Since release 1.1 no AR is issued. FLUSH_BUSY falls once
+       the flush is done and IDLE returns to 1. A ROOT write while disabled
+       takes effect at the next frame start, which flushes first. In release
+       1.0 a frame that had ended before HEIGHT lines left the pages of its
+       next lines resolved, and the flush walked them, four reads for each
+       page, while BUSY read 0. IDLE returned only after those walks (erratum
+       F4).
    * - a flush and a frame start
      - The frame starts only after the flush has completed.
+   * - a flush and a draining frame (the request reaches wclk after the
+       frame has ended and its last burst has been issued, before
+       FRAME_DONE)
+     - Since release 1.1 the frame's end releases the page slots of every line
+       that it has not written, so the flush walks no page of the frame. The
+       frame ends with FRAME_DONE and the flush completes, and the order of
+       the two is free. ARs after the frame's last burst come only from
+       lookups that had started before its end, for lines that it does not
+       write, and the drain waits for their walks. Between the request and the
+       flush's completion such a walk may still issue a read, and after
+       completion no AR for the frame is issued. A flush that reaches wclk
+       earlier is a flush in mid-frame (row a flush with walks in flight), and
+       it can walk pages of lines that the frame will not write. In release
+       1.0 the flush returned the resolved slots of the frame's next lines to
+       pending and walked their pages, and FRAME_DONE came before or after
+       those walks depending on the cycle in which the flush met the drain
+       (erratum F4).
    * - a CNT_CLEAR and a counted event in one cycle
      - The counter is cleared and the event is not counted.
+   * - a disable and a re-enable within one line (CTRL = 0, then CTRL =
+       ENABLE before the line ends)
+     - Since release 1.1, once ENABLE 0 has reached wclk, the frame ends at
+       the end of that line, or at once between lines, with FRAME_DONE, and no
+       burst of a later line of that frame is written. ENABLE is 1 again, so
+       once the frame has drained a new frame is armed and starts with the
+       next ``pix_sof``. Two writes that reach wclk in one transfer act as the
+       second alone (section Register timing), and the frame then goes on.
+       Release 1.0 lost the disable when ENABLE was 1 again at the line end,
+       and wrote the frame to HEIGHT lines (erratum F2).
+   * - ``rrst_n`` alone, then ENABLE written again before the line ends
+     - The registers reset, and the configuration sent again after the reset
+       carries ENABLE 0, which is a disable. Since release 1.1 the frame ends
+       at the end of the line in progress when it reaches wclk, with
+       FRAME_DONE, and no burst of a later line of the frame is written. A new
+       frame starts after the drain only once the registers written since the
+       reset give a valid configuration. Release 1.0 wrote the frame to HEIGHT
+       lines when ENABLE was 1 again in wclk at the line end (erratum F2).
 
 Throughput figures
 ==================
@@ -843,3 +917,48 @@ The testbench reads these from the counters and prints them.
 The workload has 3840-pixel lines, a STRIDE that makes every page of every
 line new (a TLB miss on every page), R and B latencies of 100 wclk cycles and
 a fabric that is always ready.
+
+Errata of release 1.0
+=====================
+
+The review of release 1.0 found four cases in which it differs from this
+specification (design review, section Review of release 1.0). Release 1.1
+fixes F1, F2 and F4, and states F3 as a limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - Id
+     - Release 1.0 at the ports
+     - Release 1.1
+   * - F1
+     - A first pair with both ``pix_sof`` and ``pix_eol`` left the pixel FIFO
+       at once. ``pix_halt`` fell a few pclk cycles into the pad, pairs sent
+       during the pad could overrun the FIFO, and the pad's end took the
+       next line's first pair, so every beat from that line's first burst
+       on could be wrong.
+     - The pair is a short line of one pair, padded to WIDTH, and
+       ``pix_halt`` stays 1 until the pad is done (section Framing).
+   * - F2
+     - A disable that had reached wclk was lost when ENABLE was 1 again at
+       the end of the line in progress, and the frame ran to HEIGHT lines.
+       The same followed ``rrst_n`` alone with ENABLE set again before that
+       line end.
+     - The disable is kept until the frame has drained, and the frame ends
+       at that line (section Requests that meet).
+   * - F4
+     - A frame that ended before HEIGHT lines left the pages of its next
+       lines resolved. A FLUSH while disabled then walked them while BUSY
+       read 0, and a FLUSH that met the drain made the order of FRAME_DONE
+       and those walks depend on the cycle.
+     - The frame's end releases every page slot. A flush while disabled
+       issues no AR, and a flush that meets a draining frame walks no page
+       of it (section Requests that meet).
+   * - F3
+     - With a TLB miss on every page and a new page on every line, lines
+       narrower than the width of section Pixel port raise ``pix_halt`` once
+       the buffer has filled. For example, 16-pixel lines with a STRIDE of
+       4096 bytes halt after about 1,200 lines. No data is lost.
+     - Unchanged, and a known limit. Removing it needs more than two lines
+       in translation, which is an architecture change.

@@ -1284,3 +1284,79 @@ the gap comes from the datapath, whose 32 KB sits in macros and whose 256-bit
 paths are registers and muxes rather than logic (run r01). The gap is
 reported as it stands, because the sizing rule allows no logic that serves
 no function.
+
+Release 1.1
+===========
+
+Release 1.1 changes the block after its freeze, as a functional ECO on the
+routed database of release 1.0. It fixes F1, F2 and F4 of the design review
+(section Review of release 1.0). F3 needs more than two lines in
+translation, which is an architecture change, so release 1.1 leaves it as it
+is and the interface specification states it as a limit (section Pixel
+port).
+
+RTL changes
+-----------
+
+The RTL in ``rtl/`` stays that of release 1.0. The changes are a patch,
+``eco/wtu_eco1_rtl.patch``, which make applies to a copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 76
+
+   * - Module
+     - Finding
+     - Change and reason
+   * - ``wtu_packer``
+     - F1
+     - In S_WAIT_SOF a first pair that also ends its line stays in the pixel
+       FIFO until its pad ends, as a short end in S_LINE does, because
+       popping it at once let the pad's end pop the next line's first pair.
+   * - ``wtu_ctrl``
+     - F2
+     - A disable that wclk sees while a frame is busy is held in
+       ``disable_held`` until the frame is back in idle, and holds off the
+       next frame start for that first idle cycle, because the packer reads
+       ``stop`` only at a line end and ENABLE can return to 1 before then.
+   * - ``wtu_prefetch``
+     - F4
+     - ``frame_stop`` releases both halves of the slot table, as a line
+       release releases one half, because slots left resolved by a frame
+       that ended early were returned to pending and walked by a later
+       flush.
+
+Functional ECO stage
+--------------------
+
+The changes are made on the routed database of release 1.0 by a stage of
+their own, ``flow/eco1.tcl``. It adds the few gates and the one flop that the
+patch needs and moves no cell of release 1.0. It routes again only the nets
+that it touched, and the final stage then writes the views from its database
+as it does for release 1.0. The patched RTL is synthesized only as the
+reference for equivalence, against which the netlist of the ECO is checked,
+and no layout is built from it. The RTL, the bench and the flow scripts of
+release 1.0 are unchanged, so make still rebuilds release 1.0 as it was, and
+the functional ECO starts from that database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - cells added
+     - CELLS_ADDED_TBD
+   * - flops added
+     - 1
+   * - nets routed again
+     - NETS_ROUTED_TBD
+   * - placed cells after the ECO
+     - CELLS_TOTAL_TBD
+
+The new flop, ``u_ctrl.disable_held``, is a plain flop outside the scan
+chains. We keep it out because its state never outlives a frame. Reset
+clears it, and so does the first cycle in which the frame state is idle.
+Leaving the chains as they are keeps the order and length of every chain at
+the scan ports, and with them the test patterns of release 1.0. The logic
+that only this flop observes is therefore not covered by scan.
