@@ -40,18 +40,44 @@
      // since synthesis gives no clock gate to a register with a synchronous
 --- a/rtl/wtu_packer.v
 +++ b/rtl/wtu_packer.v
-@@ -70,7 +70,10 @@
+@@ -15,7 +15,7 @@
+ 
+     input  wire         fifo_valid,
+     input  wire [65:0]  fifo_data,
+-    output reg          fifo_pop,
++    output wire         fifo_pop,
+ 
+     output reg          out_valid,
+     output reg  [255:0] out_data,
+@@ -68,16 +68,23 @@
+     wire take = take_first | take_line;
+ 
      // FIFO pop
++    reg pop_state;
++
      always @(*) begin
          case (state)
 -            S_WAIT_SOF: fifo_pop = ~halt_now & fifo_valid & (~pair_sof | out_free);
-+            // A first pair that ends the line stays in the FIFO until its pad
-+            // ends, as a short end in S_LINE does. WIDTH is at least 16, so
-+            // a first pair never reaches it.
-+            S_WAIT_SOF: fifo_pop = ~halt_now & fifo_valid & (~pair_sof | out_free & ~pair_eol);
-             S_LINE: fifo_pop = take_line & ~short_end;
-             S_PAD: fifo_pop = words_done & held & fifo_valid;
-             S_DROP: fifo_pop = ~halt_now & fifo_valid;
+-            S_LINE: fifo_pop = take_line & ~short_end;
+-            S_PAD: fifo_pop = words_done & held & fifo_valid;
+-            S_DROP: fifo_pop = ~halt_now & fifo_valid;
+-            default: fifo_pop = fifo_valid;
++            S_WAIT_SOF: pop_state = ~halt_now & fifo_valid & (~pair_sof | out_free);
++            S_LINE: pop_state = take_line & ~short_end;
++            S_PAD: pop_state = words_done & held & fifo_valid;
++            S_DROP: pop_state = ~halt_now & fifo_valid;
++            default: pop_state = fifo_valid;
+         endcase
+     end
+ 
++    // A first pair that ends its line stays in the FIFO until its pad ends,
++    // as a short end in S_LINE does. WIDTH is at least 16, so a first pair
++    // never reaches it.
++    assign fifo_pop = pop_state & ~((state == S_WAIT_SOF) & pair_sof & pair_eol);
++
+     // Word register
+     always @(posedge clk) begin
+         if (take) begin
 --- a/rtl/wtu_prefetch.v
 +++ b/rtl/wtu_prefetch.v
 @@ -247,8 +247,10 @@

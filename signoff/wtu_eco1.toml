@@ -11,41 +11,43 @@ odb = "build/eco1/run/pnr/6_final.odb"
 gds = "build/eco1/run/pnr/6_final.gds"
 
 # The ECO starts from the 1.0 final database, fill included, because that
-# is the layout that was signed off and handed over. Starting before the
-# fill would count every one of its 382,424 fillers as added. The change
-# adds logic and one flop, so the netlist, the logic and the base layers
-# change, and the flop is a new sink of the ungated wclk tree. Ports, pins,
-# pin order, outline and the place of every 1.0 cell stay. The fillers
-# where the new cells now stand are the only 1.0 cells removed.
+# is the layout that was signed off and handed over. Fillers are not cells
+# to the frozen check, so the 1.0 fillers that give way to the new cells
+# and the fillers put in the gaps beside them are counted in neither
+# direction. The change adds logic and one flop, so the netlist, the logic
+# and the base layers change, and the flop is a new sink of the ungated
+# wclk tree. Ports, pins, pin order, outline and the place of every 1.0
+# cell stay, and signal routing stays on M1 to M7.
 [frozen]
 start = "build/pnr/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-except = ["FILLER_*"]
-reason = "the new cells take the place of the 1.0 fillers under them; every other 1.0 cell keeps its place, and signal routing stays on M1 to M7"
+reason = "a functional ECO adds logic and one flop to the signed-off layout and moves nothing of it"
 
 # Size of the change
-# The RTL change needs 172 cells: the held disable and its logic (8), the
-# hold of the pixel FIFO's read pointer on a one-pair first line (43, a
-# one-of-eight select of the head entry's flags and a hold on each of the 7
-# read pointer flops) and the release of the 16 slots at the frame's end
-# (8 a slot and one inverter, 129). Up to 100 more cells are allowed for
-# fillers in the gaps beside them and for hold buffers on the new paths.
+# The RTL change needs 172 cells: the held disable, its logic and the
+# copied inverter (8), the hold of the pixel FIFO's read pointer on a
+# one-pair first line (35, a one-of-eight select of the head entry's flags
+# and a hold on each of the 7 read pointer flops) and the release of the 16
+# slots at the frame's end (8 a slot and one inverter, 129). 28 more are
+# allowed for hold buffers on the new paths. No 1.0 cell is removed. 278
+# nets have a new or moved pin, and 22 more are allowed for nets next to
+# them that the router moves.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 372
+max = 200
 
 [[goal]]
 figure = "cells_removed"
-max = 700
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 320
+max = 300
 
 [[mode]]
 name = "func"
