@@ -133,10 +133,14 @@ eco1-synth: eco1-source
 	    env RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO1)/design.json"))["files"]))')" \
 	    OUT=$(ECO1_NETLIST) yosys -c flow/synth.tcl)
 
+# The ECO stage runs at a thread count of its own, since the detailed
+# router's result depends on it.
+ECO1_THREADS := 6
+
 eco1: final
 	$(call stage,eco1,$(ECO1_DB),\
 	    flow/eco1.tcl $(SETTINGS) $(SDC_FILES) $(STAMPS)/final,\
-	    env IN=$(FINAL_DB) OUT=$(ECO1_DB) $(OPENROAD) flow/eco1.tcl)
+	    env IN=$(FINAL_DB) OUT=$(ECO1_DB) openroad -threads $(ECO1_THREADS) -no_init -no_splash -exit flow/eco1.tcl)
 
 eco1-final: eco1
 	@mkdir -p $(ECO1_RUN)/build $(ECO1_RUN)/pnr

@@ -229,3 +229,51 @@ its count depends on the machine's load). Survivor 15 stays open for the
 reason in its row. A check for it would first need the specifications to
 say whether a flush that starts as a frame finishes draining belongs to the
 drain.
+
+Release 1.1
+===========
+
+The shipping release's patched RTL and bench get the mutant check in CI
+(``signoff run signoff/wtu_eco1.toml --only lock,design,bench,coverage,mutants``,
+run in a clean clone of commit 737d69c). It caught 28 of 30 mutants
+over all modules and 19 of 20 in control logic. The patch moves the line
+numbers of ``rtl/wtu_packer.v``, ``rtl/wtu_ctrl.v`` and
+``rtl/wtu_prefetch.v``, so the draw differs from release 1.0's and the
+numbers do not carry over. Three survivors remain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Survivor
+     - Status
+     - How it was shown
+   * - 1 (all), ``wtu_walker.v:347``
+     - equivalent, as survivor 1 of release 1.0, since the walker is
+       unchanged
+     - ``make mutant-proofs``, miter ``walker_window``
+   * - 107 (control), ``wtu_burst.v:231``
+     - equivalent, the same mutant as survivor 106 of release 1.0
+     - ``make mutant-proofs``, miter ``burst_job_queue``
+   * - 15 (all), ``wtu_xlat.v:251``
+     - not observable at the ports of release 1.1 within what the interface
+       specification leaves free
+     - instrumented scratch runs, below
+
+Release 1.1 states the outcome of a flush that meets a draining frame
+(interface specification, section Requests that meet), and
+``test=disable`` checks it over a sweep of the flush across the drain. With
+the fix for F4, the frame's end releases every page slot, so a flush after
+that point starts no lookup and no walk. The mutant lets ``idle`` rise in
+the cycle after a flush request instead of waiting for the flush, and that
+now only moves FRAME_DONE. In scratch runs the second flush's request
+reached the translation block 5 cycles after the B that completed the first
+flush, and the held leaf read was released at delays from -3 to +8 cycles
+of that B. At a delay of 2, the frame's end came 9 cycles after the B
+unmutated and 7 with the mutant. At every other delay both were equal. The
+read addresses and their timing were the same in every step. FRAME_DONE,
+BUSY, FRAMES and ``ring_irq`` reach the ring through the status snapshot,
+whose timing the interface specification leaves free within its 10 rclk
+bound, and a following frame waits for the flush either way. No check at
+the ports can therefore tell the two apart, and the mutant stays a listed
+survivor.

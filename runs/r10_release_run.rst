@@ -72,7 +72,9 @@ from a flop's QN straight to the next flop's SI, with no buffer to swap. The
 second also swapped the launching flops of those paths, judging setup room
 at the cell's outputs only, and checked setup once after every swap of a
 round. Setup read -342.4 ps after the swaps, and -327.5 ps after they had
-all been undone, which we have not explained. Swapping the same candidates
+all been undone. Neither was a real slack (see the r11 record): the worst
+slack that OpenSTA keeps was left with a stale entry at the head of scan
+chain 4. Swapping the same candidates
 one at a time in a diagnostic session showed that ``u_wdq.entries[218]``
 alone took the worst setup from +15.8 to +6.9 ps. Its own data input, on the
 queue's paths from ``m_axi_wready``, has little room, and the RVT flop has a
@@ -239,9 +241,13 @@ slack figures. The ECO database of that trial and of this run have the same
 MD5 sum.
 
 The second ECO trial's setup reading after it had undone its swaps
-(-327.5 ps against +15.8 ps before) is not explained. The committed stage
-checks both slacks after every swap and stops with an error if setup ends
-below its value before the swaps, so such a state cannot pass unseen.
+(-327.5 ps against +15.8 ps before) was explained later, in the r11 record.
+It is a stale entry in OpenSTA's worst-slack record at the first flop of
+scan chain 4, equal to zero minus the latest arrival at its SI pin, left by
+a pin slack query between a swap of that flop and the next reading. The
+committed stage checks both slacks after every swap and stops with an error
+if setup ends below its value before the swaps, so such a state cannot pass
+unseen, and r10's readings all agree with a path search.
 
 Inside the clock tree, buffer inputs reach 72.2 ps of slew at TT (the first
 buffer of the free branch, 135 um from its driver), as in r09. Sign-off

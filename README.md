@@ -119,6 +119,40 @@ levels, faults`, and `make views` read the hand-off views back without a
 miss. In the r10 checkout moved to 0c37783, `make final` found every stage
 up to date.
 
+## Release 1.1
+
+Release 1.1 is a functional ECO on the release 1.0 database for four
+findings of a review of release 1.0 (design review, section Review of
+release 1.0). It is built and checked, but not yet signed off: the closing
+run of `make signoff` on its final commit has not been made (see below).
+
+| Id | Release 1.0 at the ports | Release 1.1 |
+|---|---|---|
+| F1 | A first pair with both `pix_sof` and `pix_eol` (a one-pair first line) leaves the pixel FIFO at once, so the pad's end takes the next line's first pair and every beat of the frame from line 1 on can be wrong. | fixed: the pair stays in the FIFO until its pad ends |
+| F2 | A disable is lost when ENABLE is written to 1 again before the line ends, or after `rrst_n` alone, and the frame is written to HEIGHT lines. | fixed: a disable seen during a frame is held until the frame is idle |
+| F3 | With a TLB miss on every page, lines narrower than 40 pixels at one page a line raise `pix_halt` once the buffer has filled, because only two lines are in translation at a time. No pair is lost. | stated as a known limit in the interface specification; removing it needs more lines in translation, an architecture change |
+| F4 | A FLUSH after a frame stopped by a disable walks the pages of the frame's next line while BUSY reads 0, and a flush that meets a draining frame has no stated outcome. | fixed: the frame's end releases every page slot, and the interface states both outcomes |
+
+The RTL and bench changes are patches, `eco/wtu_eco1_rtl.patch` and
+`eco/wtu_eco1_tb.patch`, that `eco/apply.sh` applies to a copy in
+`build/eco1/`. `rtl/`, `tb/` and the 1.0 flow scripts are unchanged, so
+`make final` still rebuilds the 1.0 database and `signoff/wtu.toml` still
+signs it off. The patched RTL is synthesized only as the reference for
+equivalence. The ECO stage, `flow/eco1.tcl` (`make eco1`), edits the 1.0
+final database: it adds 171 gates and one flop (`u_ctrl.disable_held`, a
+plain flop outside the scan chains), places them in free sites beside their
+loads with every 1.0 cell locked, routes again only the nets whose pins
+changed, and `make eco1-final` runs the 1.0 final stage on the result in
+`build/eco1/run/`, whose `build/handoff/` holds the 1.1 views. Its sign-off
+configuration is `signoff/wtu_eco1.toml`, with the same locked limits, a
+`[frozen]` table and goals on the size of the change. `make signoff` now
+builds and signs off both levels.
+
+Each of F1, F2 and F4 has a bench step that fails on the 1.0 RTL and passes
+on the patched RTL (`test=framing`, `test=disable`, `test=reset_rclk`), and
+`test=lookup_rate` has a phase of 40-pixel lines with a new page on every
+line and no halt. The failing lines are in `runs/r11_eco1.rst`.
+
 ## RTL freeze
 
 The RTL is frozen from commit 282d789, which gated the counters and the
