@@ -107,8 +107,10 @@ proc take_d {name} {
 }
 
 # Resets
-set wclk_reset [register_qn u_rst_w_wrst.u_sync.chain\[1\]]
-set pixel_reset [register_qn u_rst_w_prst.u_sync.chain\[1\]]
+# The synchronizer outputs already drive the roots of wide buffer trees,
+# so the new loads hang on a buffer of their own.
+set wclk_reset_root [register_qn u_rst_w_wrst.u_sync.chain\[1\]]
+set pixel_reset_root [register_qn u_rst_w_prst.u_sync.chain\[1\]]
 
 # F2: held disable
 # A disable seen while a frame runs is held in a new flop until the frame
@@ -247,6 +249,7 @@ set frame_idle [gate AND3x1 \
     A [register_qn u_ctrl.frame_state\[0\]] \
     B [register_qn u_ctrl.frame_state\[1\]] \
     C [register_qn u_ctrl.frame_state\[2\]] Y]
+set wclk_reset [gate BUFx2 A $wclk_reset_root Y]
 set held_set [gate NOR3x1 A $wclk_reset B $frame_idle C $valid_seen_n Y]
 set held_d [gate AND2x2 A $held_set B $enable_seen_n Y]
 [$held findITerm D] connect $held_d
@@ -260,9 +263,14 @@ touch $frame_state_clock
 # When the packer waits for a frame's first pair and the pair at the
 # FIFO's head carries both sof and eol, the read pointer holds its value
 # (or takes the reset), whatever the 1.0 pop logic says.
+# Each read pointer bit gets one new load, an inverter, and the selects of
+# both polarities come from it.
 set read_bit {}
+set read_bit_n {}
 foreach bit {0 1 2} {
-    dict set read_bit $bit [gate INVx1 A [register_qn u_fifo.rd_bin\[$bit\]] Y]
+    set select [gate INVx1 A [register_qn u_fifo.rd_bin\[$bit\]] Y]
+    dict set read_bit $bit $select
+    dict set read_bit_n $bit [gate INVx1 A $select Y]
 }
 
 # One-pair line flag of each entry, low active
@@ -277,7 +285,7 @@ for {set entry 0} {$entry < 8} {incr entry} {
 set level $entry_flag
 foreach bit {0 1 2} {
     set select [dict get $read_bit $bit]
-    set select_n [register_qn u_fifo.rd_bin\[$bit\]]
+    set select_n [dict get $read_bit_n $bit]
     set next_level {}
     foreach {even odd} $level {
         lappend next_level [gate AO22x1 A1 $odd A2 $select B1 $even B2 $select_n Y]
@@ -291,6 +299,7 @@ set wait_sof_n [register_qn u_packer.state\[3\]]
 set hold_read [gate NOR2x1 A $wait_sof_n B $head_flag_n Y]
 set hold_read_n [gate INVx1 A $hold_read Y]
 
+set pixel_reset [gate BUFx2 A $pixel_reset_root Y]
 set read_registers [concat [registers_matching u_fifo.rd_bin*] [registers_matching u_fifo.rd_gray*]]
 foreach name $read_registers {
     lassign [take_d $name] iterm old_d
@@ -305,12 +314,17 @@ utl::report "F1: [llength $read_registers] read pointer registers hold on a one-
 # WAIT 4) keeps its phase and becomes an orphan, and every other slot goes
 # EMPTY. Otherwise the 1.0 next state stands. The 1.0 next state already
 # gives EMPTY on a frame start or a flush in that cycle.
-set frame_stop_n [register_qn u_ctrl.frame_stop]
-set frame_stop [gate INVx1 A $frame_stop_n Y]
+# frame_stop fans out to 80 new pins, so each group of four slots gets a
+# buffer and an inverter of its own.
+set frame_stop_root [register_qn u_ctrl.frame_stop]
 
 set slots 0
 foreach name [registers_matching u_xlat.u_prefetch.orphan*] {
     regexp {orphan\[(\d+)\]} $name -> slot
+    if {$slots % 4 == 0} {
+        set frame_stop_n [gate BUFx4 A $frame_stop_root Y]
+        set frame_stop [gate INVx2 A $frame_stop_n Y]
+    }
     set phase_pins {}
     set phase_d {}
     foreach bit {0 1 2} {

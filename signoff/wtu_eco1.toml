@@ -25,14 +25,15 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5"
 reason = "a functional ECO adds logic and one flop to the signed-off layout and moves nothing of it"
 
 # Size of the change
-# The RTL change needs 172 cells: the held disable, its logic and the
-# copied inverter (8), the hold of the pixel FIFO's read pointer on a
-# one-pair first line (35, a one-of-eight select of the head entry's flags
-# and a hold on each of the 7 read pointer flops) and the release of the 16
-# slots at the frame's end (8 a slot and one inverter, 129). 28 more are
-# allowed for hold buffers on the new paths. No 1.0 cell is removed. 278
-# nets have a new or moved pin, and 22 more are allowed for nets next to
-# them that the router moves.
+# The RTL change needs 184 cells: the held disable with its logic, a copied
+# inverter and a reset buffer (10), the hold of the pixel FIFO's read
+# pointer on a one-pair first line (38: a one-of-eight select of the head
+# entry's flags, its select inverters, a reset buffer and a hold on each of
+# the 7 read pointer flops) and the release of the 16 slots at the frame's
+# end (8 a slot, and a buffer and an inverter of frame_stop for every four
+# slots, 136). 16 more are allowed for hold buffers on the new paths. No
+# 1.0 cell is removed. About 290 nets have a new or moved pin, and 30 more
+# are allowed for nets next to them that the router moves.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -47,7 +48,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 300
+max = 320
 
 [[mode]]
 name = "func"
