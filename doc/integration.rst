@@ -384,7 +384,12 @@ views of release 1.1 again.
      - unchanged, since the ECO adds no port, clock or crossing
 
 The port timing of release 1.1 is the one stated by its own Liberty views.
-PORT_TIMING_TBD
+The ECO changes no path from or to a port. Its new logic sits between
+registers of the packer, the pixel FIFO's read side, the frame control and
+the page slot table, and the reset inputs reach it only through their
+synchronizers. The port arcs are therefore expected to stay those of release
+1.0, but the 1.1 views have not yet been built from a closing run and
+compared with 1.0's.
 
 The scan chains keep the order and length given above, since the one flop
 that the ECO adds is a plain flop outside every chain.
