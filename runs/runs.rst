@@ -120,7 +120,19 @@ that rest on the macros' typical-only Liberty are estimates.
      - 0 routing, 0 DRC
      - 34,313
      - 17,978
+   * - :doc:`r11_eco1`
+     - 7b1b7a8
+     - release 1.1 ECO placed, routing not finished
+     - +15.8 (placed, estimate)
+     - 0
+     - +7.0 (FF, 1.0 paths), +37.4 (new cells)
+     - n/a
+     - 1,889 routing after the first pass
+     - 34,497
+     - n/a
 
 Design area is cells and macros as OpenROAD reports it (the macros are
 12,508 um2). From r07 on, WNS, TNS and hold are sign-off's on the extracted
-layout, and the cell count is sign-off's placed_cells figure.
+layout, and the cell count is sign-off's placed_cells figure. r11's
+figures are from the placed ECO with r10's parasitics and no wires on the
+new nets.

@@ -75,9 +75,21 @@ fixed at RTL freeze.
 
 Open:
 
-- Mutant survivor 15 has neither a test nor a proof. It moves by one cycle
-  the point at which a flush that starts as a frame finishes draining still
-  belongs to the drain, and the specifications leave that outcome free.
+- Mutant survivor 15 has neither a test nor a proof. In release 1.0 it
+  moves by one cycle the point at which a flush that starts as a frame
+  finishes draining still belongs to the drain, an outcome that the 1.0
+  specifications left free. Release 1.1 states that outcome and checks it,
+  and there the mutant only moves FRAME_DONE by 2 wclk cycles, inside the
+  status timing that the interface leaves free, so it stays a listed
+  survivor (`runs/mutant_survivors.rst`).
+- Lines narrower than 40 pixels with a new page on every line raise
+  `pix_halt` with a TLB miss on every page, in releases 1.0 and 1.1 (F3),
+  because only two lines are in translation at a time. The bench keeps a
+  16-pixel case (`+narrow_width=16`) as a listed miss.
+- The 1.0 ECO stage's threshold swaps can meet a stale worst-slack entry of
+  OpenSTA at the head of a scan chain, which would stop the stage with a
+  false FLW 44. It did not happen in r10, and the 1.0 flow is frozen
+  (`runs/r11_eco1.rst`).
   Survivor 27 is caught by a bench step that places a flush by the B that
   completes an earlier one. Survivors 1, 8 and 106 are proved equivalent by
   `make mutant-proofs`. The sign-off command proves 8 itself in some runs
@@ -153,6 +165,31 @@ on the patched RTL (`test=framing`, `test=disable`, `test=reset_rclk`), and
 `test=lookup_rate` has a phase of 40-pixel lines with a new page on every
 line and no halt. The failing lines are in `runs/r11_eco1.rst`.
 
+<img src="runs/r11_eco1_placed.png" width="450" alt="the ECO's 184 cells, ringed in black, on the r10 layout">
+
+The picture shows the ECO's 184 cells, ringed in black, placed on the r10
+layout: the read pointer hold and the head entry select beside the pixel
+FIFO under the buffer macros, and the slot release and held disable in the
+translation logic.
+
+What stands for release 1.1 (run r11, commits after 93ecbda):
+
+- Done: the patches, the bench steps that fail on 1.0, the interface
+  specification's new rows and errata, the ECO stage and its sign-off
+  configuration. On the r10 database the placed ECO is equivalent to the
+  patched RTL (`equiv` passed), the frozen check counts 184 cells added and
+  none removed, resized or moved, and timing before routing keeps the worst
+  setup at +15.8 ps with at least +26.7 ps of setup and +37.4 ps of hold at
+  the new cells. A clean rebuild of 1.0 (r11) equals r10 byte for byte.
+  CI with the patched bench passed: 98.9% lines, 98.3% branches, mutants 28
+  of 30 and 19 of 20.
+- Open: routing the change. The detailed router's first pass covers the
+  whole block and took 68 minutes at 6 threads, leaving 1,889 violations
+  to repair, so the routed ECO, its final stage, its sign-off and the
+  closing `make signoff RECORD=1` of both levels have not been run. No
+  figure of the targets table comes from release 1.1 yet, and release 1.1
+  is not signed off or tagged.
+
 ## RTL freeze
 
 The RTL is frozen from commit 282d789, which gated the counters and the
@@ -170,19 +207,23 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the four-state reset check, `signoff run signoff/wtu.toml --only
-lock,design,bench,coverage,mutants`, and beside them the flow through
-placement with its placed check, the floorplan check and `signoff run
---early` on the placed database.
+It writes the patched copy of release 1.1 (`make eco1-source`), runs the
+four-state reset check on both RTLs, `signoff run signoff/wtu.toml --only
+lock,design,bench` for release 1.0 and `signoff run signoff/wtu_eco1.toml
+--only lock,design,bench,coverage,mutants` for the shipping release 1.1,
+and beside them the flow through placement with its placed check, the
+floorplan check and `signoff run --early` on the placed database.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`,
 `final` (each stage keeps a database under `build/pnr/` and reruns only when
 the content of its inputs changes; `final` writes the GDS and the hand-off
 views to `build/handoff/`), `make views` (reads the hand-off views back and
 checks their pins, arcs and parasitics against each other and the
-specification), `make signoff` (the whole flow, then `signoff
-run signoff/wtu.toml` and the project's own checks side by side; `RECORD=1`
-renews `runs/signoff.csv`; it took 3 h 27 min in r10), `make
+specification), `make eco1`, `eco1-synth`, `eco1-final` and
+`eco1-views` for release 1.1 (under `build/eco1/`), `make signoff` (the
+whole flow and the ECO, then for each level `signoff run` and the project's
+own checks side by side, through `scripts/signoff_level.sh`; `RECORD=1`
+renews `runs/signoff.csv`; the 1.0 part took 3 h 27 min in r10), `make
 mutant-proofs` (the equivalence proofs of three mutant survivors), and `make
 model` for the protocol models (outside CI; needs the Debian package
 `rumur`).
