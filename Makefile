@@ -110,10 +110,10 @@ final: eco
 	    $(call scripts_of,flow/final.tcl) flow/stream_gds.py $(SETTINGS) $(SDC_FILES) $(STAMPS)/eco,\
 	    env IN=$(ECO_DB) OUT=$(FINAL_DB) $(OPENROAD) flow/final.tcl)
 
-# Release 1.1: functional ECO on the 1.0 final database
+# Release 1.1: functional ECO on the 1.0 routed database
 # The patched RTL and bench live in a copy. The patched RTL is synthesized
 # only as the reference for equivalence, and the ECO stage edits the 1.0
-# final database. The final stage runs in a folder of its own, whose
+# routed database before fill. The final stage runs in a folder of its own, whose
 # build/ holds the 1.1 hand-off views, so that the 1.0 views stay.
 ECO1 := build/eco1
 ECO1_CONFIG := signoff/wtu_eco1.toml
@@ -135,12 +135,12 @@ eco1-synth: eco1-source
 
 # The ECO stage runs at a thread count of its own, since the detailed
 # router's result depends on it.
-ECO1_THREADS := 6
+ECO1_THREADS := 12
 
-eco1: final
+eco1: eco
 	$(call stage,eco1,$(ECO1_DB),\
-	    flow/eco1.tcl $(SETTINGS) $(SDC_FILES) $(STAMPS)/final,\
-	    env IN=$(FINAL_DB) OUT=$(ECO1_DB) openroad -threads $(ECO1_THREADS) -no_init -no_splash -exit flow/eco1.tcl)
+	    flow/eco1.tcl $(SETTINGS) $(SDC_FILES) $(STAMPS)/eco,\
+	    env IN=$(ECO_DB) OUT=$(ECO1_DB) openroad -threads $(ECO1_THREADS) -no_init -no_splash -exit flow/eco1.tcl)
 
 eco1-final: eco1
 	@mkdir -p $(ECO1_RUN)/build $(ECO1_RUN)/pnr
@@ -198,15 +198,15 @@ mutant-proofs:
 
 # Sign-off of the final layouts, 1.0 and the 1.1 ECO
 # Each level runs the command and the project's own checks
-# (scripts/signoff_level.sh). The 1.0 checks run while the ECO is built,
-# and the ECO's after them, so that the two never write runs/signoff.csv at
-# once. Both levels always run, and the target fails at the end if either
+# (scripts/signoff_level.sh). The 1.0 checks run on 3 cores while the ECO
+# is built on 12, and the ECO's checks after them, so that the two never
+# write runs/signoff.csv at once. Both levels always run, and the target fails at the end if either
 # failed.
 signoff:
 	@rm -f build/signoff/failed_levels
 	@$(MAKE) --no-print-directory final
 	@mkdir -p build/signoff
-	@( bash scripts/signoff_level.sh wtu $(CONFIG) $(FINAL_DB) build/handoff design.json \
+	@( SIGNOFF_CORES=3 NUM_THREADS=2 bash scripts/signoff_level.sh wtu $(CONFIG) $(FINAL_DB) build/handoff design.json \
 	    || echo wtu >> build/signoff/failed_levels ) & \
 	( $(MAKE) --no-print-directory eco1-final eco1-synth || echo eco1_build >> build/signoff/failed_levels ); \
 	wait

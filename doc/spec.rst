@@ -1329,17 +1329,14 @@ The RTL in ``rtl/`` stays that of release 1.0. The changes are a patch,
 Functional ECO stage
 --------------------
 
-The changes are made on the final database of release 1.0 by a stage of
-their own, ``flow/eco1.tcl``. It starts from the filled database because
-that is the layout that was signed off, and the frozen check does not count
-fillers. It finds every register it needs by its RTL name and reads its
+The changes are made on the routed database of release 1.0 by a stage of
+their own, ``flow/eco1.tcl``. It starts from the database that the 1.0 ECO
+stage wrote, before fill, and the final stage fills the result as it fills
+release 1.0. The frozen check does not count fillers. It finds every register it needs by its RTL name and reads its
 output net, so the edits do not depend on the names that synthesis gave to
 other nets. It adds the gates and the one flop that the patch needs and
 moves no cell of release 1.0. Each new cell starts at the mean place of the
-1.0 cells on its nets and is legalized with every 1.0 cell locked and the
-fillers taken out. The fillers are then put back under their own names
-wherever no new cell stands, and the gaps beside the new cells get fillers
-of their own. Every net with a new or moved pin loses its wires, the global
+1.0 cells on its nets and is legalized with every 1.0 cell locked. Every net with a new or moved pin loses its wires, the global
 router reroutes those nets incrementally and the detailed router routes
 them, and the final stage then writes the views from the result as it does
 for release 1.0.

@@ -1,7 +1,9 @@
-# Functional ECO of release 1.1 on the 1.0 final database
+# Functional ECO of release 1.1 on the 1.0 routed database
 # The change adds gates and one flop, places them in free sites next to
 # their loads with every 1.0 cell locked, and routes again only the nets
 # whose pins changed. The final stage then fills, streams and extracts.
+# The stage reads the database before fill, so that the final stage fills
+# around the new cells as it does for release 1.0.
 source flow/settings.tcl
 
 read_libraries {slow fast}
@@ -400,23 +402,9 @@ if {[dict size $placed] != [llength $new_insts]} {
     utl::error FLW 57 "[expr {[llength $new_insts] - [dict size $placed]}] new cells have no placed neighbour."
 }
 
-# Fillers give way
-# Every filler is taken out while the new cells are legalized, then put
-# back under its own name where no new cell now stands, so that the 1.0
-# fill stays as it was. The gaps left are filled under a prefix of the
-# change's own.
-set fillers {}
-set filler_masters {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[string match FILLER* [$master getName]]} {
-        lappend fillers [list [$inst getName] [$master getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-        dict set filler_masters [$master getName] 1
-        odb::dbInst_destroy $inst
-    }
-}
-utl::report "[llength $fillers] fillers taken out"
-
+# Legalization of the new cells
+# The 1.0 cells are locked while the placer runs, so that only the new
+# cells move.
 set locked {}
 foreach inst [$block getInsts] {
     if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
@@ -428,97 +416,8 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-
-# Sites of the new cells, by row
-set taken {}
-foreach inst $new_insts {
-    set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-set dropped 0
-set dropped_fillers {}
-foreach filler $fillers {
-    lassign $filler name master location orient status
-    set master_object [[ord::get_db] findMaster $master]
-    lassign $location x y
-    set x_end [expr {$x + [$master_object getWidth]}]
-    set overlap 0
-    if {[dict exists $taken $y]} {
-        foreach span [dict get $taken $y] {
-            lassign $span low high
-            if {$x < $high && $x_end > $low} {
-                set overlap 1
-                break
-            }
-        }
-    }
-    if {$overlap} {
-        incr dropped
-        lappend dropped_fillers $filler
-        continue
-    }
-    set inst [odb::dbInst_create $block $master_object $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus $status
-    incr restored
-}
-
-# Gaps beside the new cells
-# filler_placement would fill over the fillers that are back, so the
-# sites that a dropped filler held and no new cell covers get fillers of
-# their own, widest first.
-set fill_sizes {}
-foreach master [dict keys $filler_masters] {
-    set master_object [[ord::get_db] findMaster $master]
-    lappend fill_sizes [list [$master_object getWidth] $master_object]
-}
-set fill_sizes [lsort -integer -decreasing -index 0 $fill_sizes]
-set added_fill 0
-foreach filler $dropped_fillers {
-    lassign $filler name master location orient status
-    lassign $location x y
-    set x_end [expr {$x + [[[ord::get_db] findMaster $master] getWidth]}]
-    set free [list [list $x $x_end]]
-    foreach span [dict get $taken $y] {
-        lassign $span low high
-        set left {}
-        foreach piece $free {
-            lassign $piece start end
-            if {$high <= $start || $low >= $end} {
-                lappend left $piece
-                continue
-            }
-            if {$low > $start} {
-                lappend left [list $start $low]
-            }
-            if {$high < $end} {
-                lappend left [list $high $end]
-            }
-        }
-        set free $left
-    }
-    foreach piece $free {
-        lassign $piece start end
-        foreach size $fill_sizes {
-            lassign $size width master_object
-            while {$start + $width <= $end} {
-                set inst [odb::dbInst_create $block $master_object ${change_tag}_fill_[incr added_fill]]
-                $inst setOrient $orient
-                $inst setLocation $start $y
-                $inst setPlacementStatus $status
-                incr start $width
-            }
-        }
-        if {$start != $end} {
-            utl::error FLW 60 "A gap of [expr {$end - $start}] DBU at ($start, $y) takes no filler."
-        }
-    }
-}
 check_placement -verbose
 global_connect
-utl::report "Fill: $restored fillers back in place, $dropped under new cells, $added_fill new fillers in the gaps"
 
 # Routing of the change
 # Every net with a new or moved pin loses its wires.
@@ -556,8 +455,6 @@ set channel [open $report_dir/eco1_change.rpt w]
 puts $channel "cells added [llength $new_insts]"
 puts $channel "nets added [llength $new_nets]"
 puts $channel "nets routed again $rerouted"
-puts $channel "fillers under new cells $dropped"
-puts $channel "fillers added in gaps $added_fill"
 foreach inst $new_insts {
     puts $channel "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
 }

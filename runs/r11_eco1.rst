@@ -3,11 +3,11 @@ r11: release 1.1 functional ECO, first trials
 =============================================
 
 Release 1.1 fixes F1, F2 and F4 of the review of release 1.0 by a
-functional ECO on the 1.0 final database, and states F3 as a limit. This
+functional ECO on the 1.0 routed database, and states F3 as a limit. This
 record covers the bench steps that reproduce the findings on the 1.0 RTL,
 the ECO stage's trials on the r10 database, and the 1.0 rebuild that the
 closing run will start from. The closing ``make signoff`` of release 1.1
-has not been made, because routing the change did not finish in this run
+has not been made, because routing the change did not converge in this run
 (below).
 
 Findings reproduced on 1.0
@@ -155,7 +155,39 @@ rebuild, its first pass took 68 minutes and left 1,889 violations, against
 7,627 after the first pass of a full route of the block. The trial then hit
 its own 90-minute time-out in the second pass.
 
-ROUTING_DIAGNOSTIC
+A second trial, with the buffers above, ran the stage at 12 threads on the
+r10 filled database with the detailed router stopped after its second pass
+(``-droute_end_iter 1``), and the frozen check then read its database:
+
+.. code-block:: text
+
+   cells_added 184, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 622
+   fail nets_rerouted: 622 (at most 320)
+
+The first pass took about 25 minutes and left 1,876 violations, the second
+1,448: 1,334 metal spacing, 51 end-of-line keep-out and 44 shorts, mostly
+on M1. 1,110 of them name VSS or VDD and a 1.0 signal net, and only 317 lie
+within 10 um of a new cell. Many are far from the change (for example
+``clknet_0__27505__clone_24`` against VSS at x = 16.7 um, where no new cell
+stands), on nets that the 1.0 route left clean. The router therefore reads
+the 1.0 wiring differently from the router that drew it, and it reroutes
+the nets that it then finds in violation: 622 nets changed, 290 with a new
+or moved pin and 332 more. We took the fillers' supply pins for the cause
+and moved the stage's start to the database before fill. A third trial from
+that database left the same 1,876 violations after its first pass, so the
+fillers are not the cause, and the cause is still open. The start stays
+before fill, which needs no filler handling in the stage.
+
+The frozen check reads the ``layers`` list as layers held unchanged (every
+listed signal layer failed with the routed change), so the configuration
+now holds the power grid's M8, M9, V7 and V8 and lets M1 to M7 change.
+
+At the time of this record the third trial was still in its second pass.
+Routing the change is the open item of release 1.1. Its next steps are to
+find what the router reads as violations in the untouched 1.0 wiring (the
+same database gave 0 markers when its routing stage wrote it), and, if
+routing the change cannot stay near 300 nets, to build release 1.1 as a
+new layout from the patched RTL, as the specification allows.
 
 Rebuild of 1.0
 ==============

@@ -10,19 +10,19 @@ synth = "build/eco1/synth/wtu_synth.v"
 odb = "build/eco1/run/pnr/6_final.odb"
 gds = "build/eco1/run/pnr/6_final.gds"
 
-# The ECO starts from the 1.0 final database, fill included, because that
-# is the layout that was signed off and handed over. Fillers are not cells
-# to the frozen check, so the 1.0 fillers that give way to the new cells
-# and the fillers put in the gaps beside them are counted in neither
-# direction. The change adds logic and one flop, so the netlist, the logic
+# The ECO starts from the 1.0 routed database after its own ECO stage,
+# before fill, and the final stage then fills around the new cells as it
+# does for release 1.0. Fillers are not cells to the frozen check (run r11),
+# so the fill is counted in neither direction. The change adds logic and one flop, so the netlist, the logic
 # and the base layers change, and the flop is a new sink of the ungated
 # wclk tree. Ports, pins, pin order, outline and the place of every 1.0
-# cell stay, and signal routing stays on M1 to M7.
+# cell stay. The layers listed are held unchanged: the power grid's M8 and
+# M9 and the vias to them. Signal routing may change on M1 to M7.
 [frozen]
-start = "build/pnr/6_final.odb"
+start = "build/pnr/5_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-reason = "a functional ECO adds logic and one flop to the signed-off layout and moves nothing of it"
+layers = ["M8", "M9", "V7", "V8"]
+reason = "a functional ECO adds logic and one flop to the signed-off layout, moves none of it, and leaves the power grid as it is"
 
 # Size of the change
 # The RTL change needs 184 cells: the held disable with its logic, a copied

@@ -151,7 +151,7 @@ The RTL and bench changes are patches, `eco/wtu_eco1_rtl.patch` and
 `make final` still rebuilds the 1.0 database and `signoff/wtu.toml` still
 signs it off. The patched RTL is synthesized only as the reference for
 equivalence. The ECO stage, `flow/eco1.tcl` (`make eco1`), edits the 1.0
-final database: it adds 171 gates and one flop (`u_ctrl.disable_held`, a
+routed database before fill: it adds 171 gates and one flop (`u_ctrl.disable_held`, a
 plain flop outside the scan chains), places them in free sites beside their
 loads with every 1.0 cell locked, routes again only the nets whose pins
 changed, and `make eco1-final` runs the 1.0 final stage on the result in
@@ -184,9 +184,15 @@ What stands for release 1.1 (run r11, commits after 93ecbda):
   CI with the patched bench passed: 98.9% lines, 98.3% branches, mutants 28
   of 30 and 19 of 20.
 - Open: routing the change. The detailed router's first pass covers the
-  whole block and took 68 minutes at 6 threads, leaving 1,889 violations
-  to repair, so the routed ECO, its final stage, its sign-off and the
-  closing `make signoff RECORD=1` of both levels have not been run. No
+  whole block, and it reads about 1,900 spacing violations into the 1.0
+  wiring, most of them against the supply rails and many far from the
+  change. After two passes it had changed 622 nets (290 with a new or moved
+  pin), against the configuration's bound of 320, and left 1,448
+  violations. The cause is not found yet (`runs/r11_eco1.rst`), so the
+  routed ECO, its final stage, its sign-off and the closing `make signoff
+  RECORD=1` of both levels have not been run. If the change cannot be
+  routed near its own nets, release 1.1 becomes a new layout from the
+  patched RTL. No
   figure of the targets table comes from release 1.1 yet, and release 1.1
   is not signed off or tagged.
 
