@@ -431,6 +431,74 @@ dict for {name net} $touched_nets {
 utl::report "$rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco1.rpt
 
+# Clock nets' non-default rule
+# The tree's root nets carry the double-spacing rule of the clock tree.
+# Read back from the database, their 1.0 wires break that spacing at the
+# pins' access vias (the router allows it at pin access while it routes,
+# but not on wires it loads), and it rips them up. An untouched net loses
+# its rule while the router runs and gets it back after, so its wires stay
+# as 1.0 routed them. Touched nets keep their rule and are routed with it.
+set ndr_held {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && ![dict exists $touched_nets [$net getName]]} {
+        lappend ndr_held $net $rule
+        $net setNonDefaultRule NULL
+    }
+}
+utl::report "[expr {[llength $ndr_held] / 2}] untouched nets keep their wires without the clock rule"
+
+# Copies of the untouched wires
+# The router writes every net back when it ends, and a net whose clock rule
+# was off while it ran comes back with every segment tapered. Each
+# untouched net's 1.0 wire is copied into a wire of no net, which the router
+# does not see, to be put back where the router kept its shapes.
+proc wire_data {wire} {
+    set data {}
+    for {set index 0} {$index < [$wire count]} {incr index} {
+        lappend data [$wire getOpcode $index] [$wire getData $index]
+    }
+    return $data
+}
+
+proc wire_shapes {wire} {
+    set shapes {}
+    set iterator [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layer [$via getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    odb::delete_dbWirePathItr $iterator
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $path_shape
+    return [lsort $shapes]
+}
+
+set saved_wires {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched_nets [$net getName]] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set saved_wires [$net getName] [list $net $copy]
+}
+utl::report "[dict size $saved_wires] untouched wires copied"
+
 set route_args [list -output_drc $report_dir/eco1_drc.rpt -verbose 1]
 if {[catch {detailed_route {*}$route_args} message]} {
     utl::warn FLW 58 "Detailed route stopped: $message"
@@ -446,6 +514,30 @@ if {[catch {detailed_route {*}$route_args} message]} {
     detailed_route {*}$route_args
 }
 set violations [detailed_route_num_drvs]
+foreach {net rule} $ndr_held {
+    $net setNonDefaultRule $rule
+}
+
+# Untouched wires
+# A wire with its 1.0 shapes gets its 1.0 data back. A wire whose shapes
+# the router changed to make room for the change is kept and listed.
+set restored 0
+set moved {}
+dict for {name entry} $saved_wires {
+    lassign $entry net copy
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [wire_data $wire] eq [wire_data $copy]} {
+        odb::dbWire_destroy $copy
+    } elseif {$wire ne "NULL" && [wire_shapes $wire] eq [wire_shapes $copy]} {
+        odb::dbWire_destroy $wire
+        $copy attach $net
+        incr restored
+    } else {
+        lappend moved $name
+        odb::dbWire_destroy $copy
+    }
+}
+utl::report "$restored untouched wires restored to their 1.0 data, [llength $moved] moved by the router"
 if {$violations} {
     utl::warn FLW 59 "$violations routing violations remain after the ECO, see $report_dir/eco1_drc.rpt."
 }
@@ -455,6 +547,11 @@ set channel [open $report_dir/eco1_change.rpt w]
 puts $channel "cells added [llength $new_insts]"
 puts $channel "nets added [llength $new_nets]"
 puts $channel "nets routed again $rerouted"
+puts $channel "untouched nets moved by the router [llength $moved]"
+puts $channel "untouched wires restored to their 1.0 data $restored"
+foreach name $moved {
+    puts $channel "moved $name"
+}
 foreach inst $new_insts {
     puts $channel "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
 }

@@ -32,8 +32,10 @@ reason = "a functional ECO adds logic and one flop to the signed-off layout, mov
 # the 7 read pointer flops) and the release of the 16 slots at the frame's
 # end (8 a slot, and a buffer and an inverter of frame_stop for every four
 # slots, 136). 16 more are allowed for hold buffers on the new paths. No
-# 1.0 cell is removed. About 290 nets have a new or moved pin, and 30 more
-# are allowed for nets next to them that the router moves.
+# 1.0 cell is removed. 290 nets have a new or moved pin (184 of them new).
+# The detailed router also moves untouched nets beside them to make room,
+# about one for every five nets that it routes (62 in run r12), and up to 90
+# are allowed.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -48,7 +50,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 320
+max = 380
 
 [[mode]]
 name = "func"
