@@ -1336,10 +1336,20 @@ release 1.0. The frozen check does not count fillers. It finds every register it
 output net, so the edits do not depend on the names that synthesis gave to
 other nets. It adds the gates and the one flop that the patch needs and
 moves no cell of release 1.0. Each new cell starts at the mean place of the
-1.0 cells on its nets and is legalized with every 1.0 cell locked. Every net with a new or moved pin loses its wires, the global
-router reroutes those nets incrementally and the detailed router routes
-them, and the final stage then writes the views from the result as it does
-for release 1.0.
+1.0 cells on its nets and is legalized with every 1.0 cell locked. Every
+net with a new or moved pin loses its wires, the global router reroutes
+those nets incrementally and the detailed router routes them, and the final
+stage then writes the views from the result as it does for release 1.0.
+
+The detailed router reads back the 1.0 wires of the clock tree's root nets
+as breaking their double-spacing rule next to the supply rails at the
+pins' access vias, where the 1.0 route that drew them left no marker, and
+then rips them up and routes them again. While it runs, the
+untouched nets therefore carry no non-default rule, and they get it back
+after. The router writes every net when it ends, so each untouched wire is
+copied before it starts, and a wire whose shapes the router kept gets its
+1.0 data back. The untouched nets that the router moved to make room for
+the change keep their new wires and are listed in the stage's report.
 
 The edits follow the patch register by register, so that the netlist is
 equivalent to the patched RTL.
@@ -1360,7 +1370,11 @@ equivalent to the patched RTL.
   release of both halves.
 
 New loads on the reset synchronizers, frame_stop and the read pointer hang
-on buffers of their own, so that no 1.0 path slows down. The patched RTL is synthesized only as the
+on buffers of their own, so that no 1.0 path slows down. The buffer of each
+read pointer register starts on the register's own place, since the
+register's 1.0 paths into the packer had about 30 ps of setup margin in
+release 1.0, and longer wires to the new loads used it up. The orphan flag's gate takes the late
+phase bits through two levels of logic. The patched RTL is synthesized only as the
 reference for equivalence, against which the netlist of the ECO is checked,
 and no layout is built from it. The RTL, the bench and the flow scripts of
 release 1.0 are unchanged, so make still rebuilds release 1.0 as it was, and
@@ -1373,13 +1387,15 @@ the functional ECO starts from that database.
    * - Quantity
      - Value
    * - cells added
-     - 184 (183 gates and one flop)
+     - 191 (190 gates and one flop)
    * - flops added
      - 1
    * - nets with a new or moved pin
-     - about 290
+     - 297 (191 of them new)
+   * - untouched nets that the router moved
+     - 47 (run r12)
    * - placed cells after the ECO
-     - 34,497
+     - 34,504
 
 The new flop, ``u_ctrl.disable_held``, is a plain flop outside the scan
 chains. We keep it out because its state never outlives a frame. Reset

@@ -66,6 +66,7 @@ proc register_qn {name} {
 set new_insts {}
 set new_nets {}
 set touched_nets {}
+set anchors {}
 set serial 0
 
 proc new_net {} {
@@ -265,12 +266,19 @@ touch $frame_state_clock
 # When the packer waits for a frame's first pair and the pair at the
 # FIFO's head carries both sof and eol, the read pointer holds its value
 # (or takes the reset), whatever the 1.0 pop logic says.
-# Each read pointer bit gets one new load, an inverter, and the selects of
-# both polarities come from it.
+# Each read pointer register gets one new load, a buffer placed beside it,
+# so that its 1.0 loads keep their timing. The selects of both polarities
+# come from the buffers of the three address bits.
+set read_registers [concat [registers_matching u_fifo.rd_bin*] [registers_matching u_fifo.rd_gray*]]
+set read_q {}
+foreach name $read_registers {
+    dict set read_q $name [gate BUFx2 A [register_qn $name] Y]
+    dict set anchors [lindex $new_insts end] [register $name]
+}
 set read_bit {}
 set read_bit_n {}
 foreach bit {0 1 2} {
-    set select [gate INVx1 A [register_qn u_fifo.rd_bin\[$bit\]] Y]
+    set select [gate INVx1 A [dict get $read_q u_fifo.rd_bin\[$bit\]] Y]
     dict set read_bit $bit $select
     dict set read_bit_n $bit [gate INVx1 A $select Y]
 }
@@ -302,10 +310,9 @@ set hold_read [gate NOR2x1 A $wait_sof_n B $head_flag_n Y]
 set hold_read_n [gate INVx1 A $hold_read Y]
 
 set pixel_reset [gate BUFx2 A $pixel_reset_root Y]
-set read_registers [concat [registers_matching u_fifo.rd_bin*] [registers_matching u_fifo.rd_gray*]]
 foreach name $read_registers {
     lassign [take_d $name] iterm old_d
-    set kept [gate NOR3x1 A [register_qn $name] B $wclk_reset C $pixel_reset Y]
+    set kept [gate NOR3x1 A [dict get $read_q $name] B $wclk_reset C $pixel_reset Y]
     set new_d [gate AO22x1 A1 $hold_read A2 $kept B1 $hold_read_n B2 $old_d Y]
     $iterm connect $new_d
 }
@@ -340,12 +347,15 @@ foreach name [registers_matching u_xlat.u_prefetch.orphan*] {
     set d2_n [gate INVx1 A $d2 Y]
     set look_or_queued [gate AND2x2 A $d1 B $d2_n Y]
     set low_zero [gate NOR2x1 A $d1 B $d0 Y]
-    set in_flight [gate AO21x1 A1 $d2 A2 $low_zero B $look_or_queued Y]
+    set stop_wait [gate AND2x2 A $frame_stop B $d2 Y]
 
     [lindex $phase_pins 0] connect [gate OA21x2 A1 $frame_stop_n A2 $look_or_queued B $d0 Y]
     [lindex $phase_pins 1] connect [gate OA21x2 A1 $frame_stop_n A2 $d2_n B $d1 Y]
     [lindex $phase_pins 2] connect [gate OA21x2 A1 $frame_stop_n A2 $low_zero B $d2 Y]
-    $orphan_pin connect [gate AO22x1 A1 $frame_stop A2 $in_flight B1 $frame_stop_n B2 $orphan_d Y]
+
+    # The late phase bits reach the orphan flag through two gates.
+    $orphan_pin connect [gate AO222x2 A1 $low_zero A2 $stop_wait B1 $frame_stop B2 $look_or_queued \
+        C1 $frame_stop_n C2 $orphan_d Y]
     incr slots
 }
 if {$slots != 16} {
@@ -376,9 +386,18 @@ foreach inst $new_insts {
     }
     dict set spots $inst $neighbours
 }
+# A buffer that takes a 1.0 output's new loads starts on its driver.
 set placed {}
+dict for {inst anchor} $anchors {
+    $inst setLocation {*}[$anchor getLocation]
+    $inst setPlacementStatus PLACED
+    dict set placed $inst 1
+}
 for {set pass 0} {$pass < 4} {incr pass} {
     foreach inst $new_insts {
+        if {[dict exists $anchors $inst]} {
+            continue
+        }
         set sum_x 0
         set sum_y 0
         set count 0
@@ -433,11 +452,10 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_eco
 
 # Clock nets' non-default rule
 # The tree's root nets carry the double-spacing rule of the clock tree.
-# Read back from the database, their 1.0 wires break that spacing at the
-# pins' access vias (the router allows it at pin access while it routes,
-# but not on wires it loads), and it rips them up. An untouched net loses
-# its rule while the router runs and gets it back after, so its wires stay
-# as 1.0 routed them. Touched nets keep their rule and are routed with it.
+# Read back from the database, their 1.0 wires break that spacing next to
+# the rails at the pins' access vias, where the 1.0 route left no marker,
+# and the router rips them up. An untouched net loses its rule while the
+# router runs and gets it back after. Touched nets keep their rule.
 set ndr_held {}
 foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]

@@ -25,17 +25,18 @@ layers = ["M8", "M9", "V7", "V8"]
 reason = "a functional ECO adds logic and one flop to the signed-off layout, moves none of it, and leaves the power grid as it is"
 
 # Size of the change
-# The RTL change needs 184 cells: the held disable with its logic, a copied
+# The RTL change needs 191 cells: the held disable with its logic, a copied
 # inverter and a reset buffer (10), the hold of the pixel FIFO's read
-# pointer on a one-pair first line (38: a one-of-eight select of the head
-# entry's flags, its select inverters, a reset buffer and a hold on each of
-# the 7 read pointer flops) and the release of the 16 slots at the frame's
-# end (8 a slot, and a buffer and an inverter of frame_stop for every four
-# slots, 136). 16 more are allowed for hold buffers on the new paths. No
-# 1.0 cell is removed. 290 nets have a new or moved pin (184 of them new).
-# The detailed router also moves untouched nets beside them to make room,
-# about one for every five nets that it routes (62 in run r12), and up to 90
-# are allowed.
+# pointer on a one-pair first line (45: a buffer on each of the 7 read
+# pointer flops, a one-of-eight select of the head entry's flags, its
+# select inverters, a reset buffer and a hold on each of those flops) and
+# the release of the 16 slots at the frame's end (8 a slot, and a buffer and
+# an inverter of frame_stop for every four slots, 136). 9 more are allowed
+# for hold buffers on the new paths. No 1.0 cell is removed. 297 nets have
+# a new or moved pin (191 of them new). The detailed router also moves
+# untouched nets beside them to make room, about one for every five nets
+# that it routes (62 of 290 in the first routed trial of run r12), and up
+# to 90 are allowed.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -50,7 +51,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 380
+max = 387
 
 [[mode]]
 name = "func"
