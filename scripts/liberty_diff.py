@@ -61,11 +61,14 @@ def main():
     for key, values in old.items():
         if len(values) != len(new[key]):
             sys.exit("table size differs: %s" % " ".join(map(str, key)))
-        changes.append((max(abs(a - b) for a, b in zip(values, new[key])), key))
-    changes.sort(key=lambda item: -item[0])
-    print("%d tables compared, largest difference %.3f" % (len(changes), changes[0][0]))
+        changes.append(max((b - a for a, b in zip(values, new[key])), key=abs))
+        changes[-1] = (changes[-1], key)
+    changes.sort(key=lambda item: -abs(item[0]))
+    print("%d tables compared, largest difference %+.3f (new minus old)" % (len(changes), changes[0][0]))
+    earliest = min(changes, key=lambda item: item[0])
+    print("largest decrease %+.3f at %s" % (earliest[0], " ".join(map(str, earliest[1]))))
     for difference, (pin, related, kind, table) in changes[:count]:
-        print("%8.3f  %s from %s, %s %s" % (difference, pin, related, kind, table))
+        print("%+8.3f  %s from %s, %s %s" % (difference, pin, related, kind, table))
 
 
 main()
