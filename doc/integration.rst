@@ -389,10 +389,12 @@ registers of the packer, the pixel FIFO's read side, the frame control and
 the page slot table, and the reset inputs reach it only through their
 synchronizers. The port arcs still move a little, because the new flop is a
 sink of the wclk tree and the rerouted nets change the extracted coupling
-next to them. In run r12 no arc of the 1.1 Liberty views differs from
-release 1.0's by more than 2.7 ps at SS and 1.6 ps at FF (the scan output of
-chain 0 and the setup of ``m_axi_bvalid``), as ``scripts/liberty_diff.py``
-reads the two views. Top-level timing is closed again with the 1.1 views.
+next to them. In run r12 the largest change of any arc of the 1.1 Liberty
+views against release 1.0's is +6.1 ps at SS, +4.7 ps at TT and +4.2 ps at
+FF, a later clock-to-output time of ``scan_out[0]``, and the largest
+decrease is 1.9 ps, a hold requirement of ``scan_in[1]``, as
+``scripts/liberty_diff.py`` reads the two views. Arcs of functional ports
+move by 2.0 ps at most. Top-level timing is closed again with the 1.1 views.
 
 The scan chains keep the order and length given above, since the one flop
 that the ECO adds is a plain flop outside every chain.

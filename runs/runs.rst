@@ -130,6 +130,16 @@ that rest on the macros' typical-only Liberty are estimates.
      - 1,889 routing after the first pass
      - 34,497
      - n/a
+   * - :doc:`r12_eco1_closing`
+     - 7108e35
+     - release 1.1 sign-off (ECO routed, both levels)
+     - +16.4
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 routing, 0 DRC
+     - 34,504
+     - 17,997
 
 Design area is cells and macros as OpenROAD reports it (the macros are
 12,508 um2). From r07 on, WNS, TNS and hold are sign-off's on the extracted

@@ -135,8 +135,8 @@ up to date.
 
 Release 1.1 is a functional ECO on the release 1.0 database for four
 findings of a review of release 1.0 (design review, section Review of
-release 1.0). It is built and checked, but not yet signed off: the closing
-run of `make signoff` on its final commit has not been made (see below).
+release 1.0). Run r12 routed it and signed off both levels from one `make
+signoff RECORD=1` (see below for its commits).
 
 | Id | Release 1.0 at the ports | Release 1.1 |
 |---|---|---|
@@ -151,50 +151,90 @@ The RTL and bench changes are patches, `eco/wtu_eco1_rtl.patch` and
 `make final` still rebuilds the 1.0 database and `signoff/wtu.toml` still
 signs it off. The patched RTL is synthesized only as the reference for
 equivalence. The ECO stage, `flow/eco1.tcl` (`make eco1`), edits the 1.0
-routed database before fill: it adds 171 gates and one flop (`u_ctrl.disable_held`, a
-plain flop outside the scan chains), places them in free sites beside their
-loads with every 1.0 cell locked, routes again only the nets whose pins
-changed, and `make eco1-final` runs the 1.0 final stage on the result in
-`build/eco1/run/`, whose `build/handoff/` holds the 1.1 views. Its sign-off
-configuration is `signoff/wtu_eco1.toml`, with the same locked limits, a
-`[frozen]` table and goals on the size of the change. `make signoff` now
-builds and signs off both levels.
+routed database before fill: it adds 190 gates and one flop
+(`u_ctrl.disable_held`, a plain flop outside the scan chains), places them
+in free sites beside their loads with every 1.0 cell locked, and routes
+again only the nets whose pins changed. While the detailed router runs, the
+untouched clock nets carry no non-default rule, because the router reads
+their 1.0 wires as breaking it at the pins, and every untouched wire whose
+shapes the router kept gets its 1.0 data back. `make eco1-final` runs the
+1.0 final stage on the result in `build/eco1/run/`, whose `build/handoff/`
+holds the 1.1 views. Its sign-off configuration is `signoff/wtu_eco1.toml`,
+with the same locked limits, a `[frozen]` table and goals on the size of
+the change. `make signoff` builds and signs off both levels.
 
 Each of F1, F2 and F4 has a bench step that fails on the 1.0 RTL and passes
 on the patched RTL (`test=framing`, `test=disable`, `test=reset_rclk`), and
 `test=lookup_rate` has a phase of 40-pixel lines with a new page on every
 line and no halt. The failing lines are in `runs/r11_eco1.rst`.
 
-<img src="runs/r11_eco1_placed.png" width="450" alt="the ECO's 184 cells, ringed in black, on the r10 layout">
+<img src="runs/r12_eco1_final.png" width="450" alt="the routed 1.1 layout with the ECO's 191 cells ringed in black">
 
-The picture shows the ECO's 184 cells, ringed in black, placed on the r10
-layout: the read pointer hold and the head entry select beside the pixel
-FIFO under the buffer macros, and the slot release and held disable in the
-translation logic.
+The picture is the routed and filled 1.1 layout of run r12, with the ECO's
+191 cells ringed in black: the read pointer hold and the head entry select
+beside the pixel FIFO under the buffer macros, and the slot release and the
+held disable in the translation logic.
 
-What stands for release 1.1 (run r11, commits after 93ecbda):
+### Release 1.1 targets and results
 
-- Done: the patches, the bench steps that fail on 1.0, the interface
-  specification's new rows and errata, the ECO stage and its sign-off
-  configuration. On the r10 database the placed ECO is equivalent to the
-  patched RTL (`equiv` passed), the frozen check counts 184 cells added and
-  none removed, resized or moved, and timing before routing keeps the worst
-  setup at +15.8 ps with at least +26.7 ps of setup and +37.4 ps of hold at
-  the new cells. A clean rebuild of 1.0 (r11) equals r10 byte for byte.
-  CI with the patched bench passed: 98.9% lines, 98.3% branches, mutants 28
-  of 30 and 19 of 20.
-- Open: routing the change. The detailed router's first pass covers the
-  whole block, and it reads about 1,900 spacing violations into the 1.0
-  wiring, most of them against the supply rails and many far from the
-  change. After two passes it had changed 622 nets (290 with a new or moved
-  pin), against the configuration's bound of 320, and left 1,448
-  violations. The cause is not found yet (`runs/r11_eco1.rst`), so the
-  routed ECO, its final stage, its sign-off and the closing `make signoff
-  RECORD=1` of both levels have not been run. If the change cannot be
-  routed near its own nets, release 1.1 becomes a new layout from the
-  patched RTL. No
-  figure of the targets table comes from release 1.1 yet, and release 1.1
-  is not signed off or tagged.
+Figures come from run r12 (`runs/r12_eco1_closing.rst`): a clean clone with
+a fresh, empty build folder built release 1.0 at commit 23d1a7b, was
+advanced to commit 7108e35, whose changes reach no 1.0 stage, and ran `make
+signoff RECORD=1`. The sign-off command's verdicts were **SIGNOFF PASS
+wtu** (28 checks passed) and **SIGNOFF PASS wtu_eco1** (29 checks passed), every own
+check of `make signoff` passed on both final databases, and
+`signoff/pending` is empty. The 1.1 database is the 1.0 database of r10
+with the change added: the ECO and 1.1 final databases equal those of the
+ECO trial on the r10 database byte for byte.
+
+| Target | Specification | Release 1.1 (r12) | Release 1.0 (r10) |
+|---|---|---|---|
+| wclk setup at SS, both modes | WNS >= 0 | +16.4 ps | +17.0 ps |
+| Hold at SS and FF, both modes | >= 0 | +24.7 ps at SS, +7.0 ps at FF | +25.5 ps, +7.0 ps |
+| Hold margin at FF kept for chip-level timing | >= 5 ps | +7.0 ps | +7.0 ps |
+| Frozen layout | no 1.0 cell moved, resized or removed; ports, pins, outline and power grid unchanged | 191 cells added, 0 moved, 0 resized, 0 removed, 344 nets routed again (bound 387) | |
+| Equivalence with the patched RTL | pass | pass | pass (1.0 RTL) |
+| Placed cells | about 34,000 | 34,504 | 34,313 |
+| wclk insertion delay, every sink | <= 350 ps | 289.2 ps at SS | 289.2 ps |
+| Port registers from the mean arrival | within 45 ps | wclk 18.2 ps, pclk 35.8 ps at SS | 18.9 ps, 35.5 ps |
+| Clock pin slew at TT | at most 60 ps | 37.0 ps (`u_wcb.halt`) | 28.8 ps |
+| Hold-buffer area, SLVT share | under 10%, at most 25% | 5.83%, 4.73% | 5.85%, 4.75% |
+| Idle standard-cell power | at most 15% of full load | 11.3% (0.913 of 8.062 mW) | 11.3% |
+| Static IR drop per rail | at most 2.5% | 1.86% (VSS), 1.66% (VDD) | the same |
+| Routing, DRC | no marker, no class beyond a stock block's | 0 routing markers, 0 judged DRC markers in the 72 sampled windows | 0, 0 |
+| LVS, gate-level simulation, crossings, scan shift | pass | pass | pass |
+| Bench figures (`lookup_pct`, `wbeat_pct`, `halt_cycles`, `issue_cycles`) | 100, 100, 0, at most 6 | 100, 100, 0, 5 | the same |
+| Line and branch coverage | 90% each | 98.9%, 98.3% (patched RTL) | 98.9%, 98.3% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| Workload power at TT | | 125.9 mW (estimate) | 125.9 mW |
+
+The clock pin slew of `u_wcb.halt` rose because its leaf net also takes the
+new flop. Port timing moved by at most +6.1 ps at SS (the clock-to-output
+time of `scan_out[0]`) and by 2.0 ps at most on functional ports, as the
+integration notes say. `make eco1-views` read the 1.1 views back without a
+miss.
+
+Closed for release 1.1: F1, F2 and F4 fixed by the ECO, each with the bench
+step that failed on 1.0; F3 stated as a limit; the routed ECO, its final
+stage and views, and the sign-off of both levels from one `make signoff
+RECORD=1`; the interface, specification, design review and integration
+documents; the r10 setup reading explained.
+
+Open for release 1.1:
+
+- `signoff run signoff/wtu_eco1.toml --release` reads the recorded rows of
+  `runs/signoff.csv`, which the closing run wrote last, so it runs after
+  the commit that records them (54d26b6). Its verdict is not yet in this
+  README, and `v1.1` is tagged only once it passes.
+- The closing clone was advanced from 23d1a7b to 7108e35 between `make
+  final` and `make signoff`, rather than cloned at 7108e35. The commits in
+  between change only the ECO stage, the 1.1 configuration, two documents
+  and a script that no stage reads, and `make` found every 1.0 stage up to
+  date.
+- The detailed router moved 47 untouched nets next to the change. They
+  are within the configuration's bound and listed by the stage.
+- Mutant survivor 15 and the narrow-line miss (F3) stay listed, as in
+  release 1.0.
 
 ## RTL freeze
 
