@@ -241,9 +241,13 @@ The routed and filled 1.1 layout, with the ECO's 191 cells ringed in black.
 What failed or went unchecked
 =============================
 
-- ``signoff run signoff/wtu_eco1.toml --release`` ran on the closing clone
-  at commit 54d26b6, once the recorded rows were committed, and had not
-  ended when this record was written.
+- The release run, ``signoff run signoff/wtu_eco1.toml --release`` on the
+  closing clone at commit 54d26b6 (which commits the recorded rows), passed:
+  ``SIGNOFF PASS wtu_eco1: 30 passed; not applicable: antenna, rebuilt,
+  levels, faults``. ``make eco1-views`` read the 1.1 views back without a
+  miss. The 1.0 views of the closing run equal r10's byte for byte.
+- An uninterrupted ``make signoff RECORD=1`` from a clean clone of the final
+  commit has not been run.
 - The closing clone was advanced from 23d1a7b to 7108e35 between ``make
   final`` and ``make signoff``, rather than cloned at 7108e35, so that the
   1.0 part could start before the ECO's last change. No input of a 1.0 stage

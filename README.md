@@ -212,7 +212,9 @@ The clock pin slew of `u_wcb.halt` rose because its leaf net also takes the
 new flop. Port timing moved by at most +6.1 ps at SS (the clock-to-output
 time of `scan_out[0]`) and by 2.0 ps at most on functional ports, as the
 integration notes say. `make eco1-views` read the 1.1 views back without a
-miss.
+miss. On the same clone at commit 54d26b6, which records r12's figures,
+`signoff run signoff/wtu_eco1.toml --release` gave `SIGNOFF PASS wtu_eco1:
+30 passed; not applicable: antenna, rebuilt, levels, faults`.
 
 Closed for release 1.1: F1, F2 and F4 fixed by the ECO, each with the bench
 step that failed on 1.0; F3 stated as a limit; the routed ECO, its final
@@ -222,15 +224,13 @@ documents; the r10 setup reading explained.
 
 Open for release 1.1:
 
-- `signoff run signoff/wtu_eco1.toml --release` reads the recorded rows of
-  `runs/signoff.csv`, which the closing run wrote last, so it runs after
-  the commit that records them (54d26b6). Its verdict is not yet in this
-  README, and `v1.1` is tagged only once it passes.
 - The closing clone was advanced from 23d1a7b to 7108e35 between `make
-  final` and `make signoff`, rather than cloned at 7108e35. The commits in
-  between change only the ECO stage, the 1.1 configuration, two documents
-  and a script that no stage reads, and `make` found every 1.0 stage up to
-  date.
+  final` and `make signoff`, rather than cloned at the final commit. The
+  commits in between change only the ECO stage, the 1.1 configuration, two
+  documents and a script that no stage reads, and `make` found every 1.0
+  stage up to date. One uninterrupted `make signoff RECORD=1` from a clean
+  clone of the final commit is still to be run, and `v1.1` is tagged after
+  it.
 - The detailed router moved 47 untouched nets next to the change. They
   are within the configuration's bound and listed by the stage.
 - Mutant survivor 15 and the narrow-line miss (F3) stay listed, as in
