@@ -247,7 +247,8 @@ What failed or went unchecked
   levels, faults``. ``make eco1-views`` read the 1.1 views back without a
   miss. The 1.0 views of the closing run equal r10's byte for byte.
 - An uninterrupted ``make signoff RECORD=1`` from a clean clone of the final
-  commit has not been run.
+  commit was not run here. Run r13 (:doc:`r13_straight_closing`) ran it on
+  commit 1b816cc and gave these databases again byte for byte.
 - The closing clone was advanced from 23d1a7b to 7108e35 between ``make
   final`` and ``make signoff``, rather than cloned at 7108e35, so that the
   1.0 part could start before the ECO's last change. No input of a 1.0 stage

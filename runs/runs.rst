@@ -140,6 +140,16 @@ that rest on the macros' typical-only Liberty are estimates.
      - 0 routing, 0 DRC
      - 34,504
      - 17,997
+   * - :doc:`r13_straight_closing`
+     - 1b816cc
+     - release 1.1 sign-off from a clean clone, uninterrupted
+     - +16.4
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 routing, 0 DRC
+     - 34,504
+     - 17,997
 
 Design area is cells and macros as OpenROAD reports it (the macros are
 12,508 um2). From r07 on, WNS, TNS and hold are sign-off's on the extracted

@@ -135,8 +135,9 @@ up to date.
 
 Release 1.1 is a functional ECO on the release 1.0 database for four
 findings of a review of release 1.0 (design review, section Review of
-release 1.0). Run r12 routed it and signed off both levels from one `make
-signoff RECORD=1` (see below for its commits).
+release 1.0). Run r12 routed it, and run r13 signed off both levels from
+one uninterrupted `make signoff RECORD=1` on a clean clone of commit
+1b816cc.
 
 | Id | Release 1.0 at the ports | Release 1.1 |
 |---|---|---|
@@ -177,17 +178,19 @@ held disable in the translation logic.
 
 ### Release 1.1 targets and results
 
-Figures come from run r12 (`runs/r12_eco1_closing.rst`): a clean clone with
-a fresh, empty build folder built release 1.0 at commit 23d1a7b, was
-advanced to commit 7108e35, whose changes reach no 1.0 stage, and ran `make
-signoff RECORD=1`. The sign-off command's verdicts were **SIGNOFF PASS
-wtu** (28 checks passed) and **SIGNOFF PASS wtu_eco1** (29 checks passed), every own
-check of `make signoff` passed on both final databases, and
-`signoff/pending` is empty. The 1.1 database is the 1.0 database of r10
-with the change added: the ECO and 1.1 final databases equal those of the
-ECO trial on the r10 database byte for byte.
+Figures come from run r13 (`runs/r13_straight_closing.rst`): one `make
+signoff RECORD=1`, run without a break from a clean clone of commit 1b816cc
+with a fresh, empty build folder, which built release 1.0 from synthesis,
+applied the ECO and signed off both levels in 4 h 48 min. The sign-off
+command's verdicts were **SIGNOFF PASS wtu** (28 checks passed) and
+**SIGNOFF PASS wtu_eco1** (29 checks passed), every own check of `make
+signoff` passed on both final databases, and `signoff/pending` is empty.
+Its databases equal those of run r12 (`runs/r12_eco1_closing.rst`), which
+first routed and signed off the ECO, byte for byte, so the r12 record's
+trials, paths and port timing hold for r13. The 1.1 database is the 1.0
+database of r10 with the change added.
 
-| Target | Specification | Release 1.1 (r12) | Release 1.0 (r10) |
+| Target | Specification | Release 1.1 (r13) | Release 1.0 (r10) |
 |---|---|---|---|
 | wclk setup at SS, both modes | WNS >= 0 | +16.4 ps | +17.0 ps |
 | Hold at SS and FF, both modes | >= 0 | +24.7 ps at SS, +7.0 ps at FF | +25.5 ps, +7.0 ps |
@@ -211,26 +214,21 @@ ECO trial on the r10 database byte for byte.
 The clock pin slew of `u_wcb.halt` rose because its leaf net also takes the
 new flop. Port timing moved by at most +6.1 ps at SS (the clock-to-output
 time of `scan_out[0]`) and by 2.0 ps at most on functional ports, as the
-integration notes say. `make eco1-views` read the 1.1 views back without a
-miss. On the same clone at commit 54d26b6, which records r12's figures,
-`signoff run signoff/wtu_eco1.toml --release` gave `SIGNOFF PASS wtu_eco1:
-30 passed; not applicable: antenna, rebuilt, levels, faults`.
+integration notes say. On the r13 clone, `make eco1-views` read the 1.1
+views back without a miss, and `signoff run signoff/wtu_eco1.toml
+--release` gave `SIGNOFF PASS wtu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`.
 
 Closed for release 1.1: F1, F2 and F4 fixed by the ECO, each with the bench
 step that failed on 1.0; F3 stated as a limit; the routed ECO, its final
-stage and views, and the sign-off of both levels from one `make signoff
-RECORD=1`; the interface, specification, design review and integration
-documents; the r10 setup reading explained.
+stage and views, and the sign-off of both levels from one uninterrupted
+`make signoff RECORD=1` on a clean clone (r13); the interface,
+specification, design review and integration documents; the r10 setup
+reading explained. Release 1.1 is tagged `v1.1`. Its flow, patches, bench
+and configurations are those of commit 1b816cc, from which r13 was made;
+the tagged commit adds only the r13 record and this README's figures.
 
 Open for release 1.1:
 
-- The closing clone was advanced from 23d1a7b to 7108e35 between `make
-  final` and `make signoff`, rather than cloned at the final commit. The
-  commits in between change only the ECO stage, the 1.1 configuration, two
-  documents and a script that no stage reads, and `make` found every 1.0
-  stage up to date. One uninterrupted `make signoff RECORD=1` from a clean
-  clone of the final commit is still to be run, and `v1.1` is tagged after
-  it.
 - The detailed router moved 47 untouched nets next to the change. They
   are within the configuration's bound and listed by the stage.
 - Mutant survivor 15 and the narrow-line miss (F3) stay listed, as in
@@ -269,7 +267,7 @@ specification), `make eco1`, `eco1-synth`, `eco1-final` and
 `eco1-views` for release 1.1 (under `build/eco1/`), `make signoff` (the
 whole flow and the ECO, then for each level `signoff run` and the project's
 own checks side by side, through `scripts/signoff_level.sh`; `RECORD=1`
-renews `runs/signoff.csv`; the 1.0 part took 3 h 27 min in r10), `make
+renews `runs/signoff.csv`; the whole of it took 4 h 48 min in r13), `make
 mutant-proofs` (the equivalence proofs of three mutant survivors), and `make
 model` for the protocol models (outside CI; needs the Debian package
 `rumur`).
