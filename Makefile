@@ -66,8 +66,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth synth-netlist floorplan place cts route eco final views ci-flow ci ci-function ci-layout model mutant-proofs signoff \
-    eco1-source eco1-synth eco1 eco1-final eco1-views signoff-eco1
+.PHONY: synth synth-netlist floorplan place cts route eco final views ci-flow ci ci-function ci-layout model mutant-proofs signoff
 
 # Synthesis
 synth-netlist:
@@ -110,49 +109,6 @@ final: eco
 	    $(call scripts_of,flow/final.tcl) flow/stream_gds.py $(SETTINGS) $(SDC_FILES) $(STAMPS)/eco,\
 	    env IN=$(ECO_DB) OUT=$(FINAL_DB) $(OPENROAD) flow/final.tcl)
 
-# Release 1.1: functional ECO on the 1.0 routed database
-# The patched RTL and bench live in a copy. The patched RTL is synthesized
-# only as the reference for equivalence, and the ECO stage edits the 1.0
-# routed database before fill. The final stage runs in a folder of its own, whose
-# build/ holds the 1.1 hand-off views, so that the 1.0 views stay.
-ECO1 := build/eco1
-ECO1_CONFIG := signoff/wtu_eco1.toml
-ECO1_PATCHES := eco/wtu_eco1_rtl.patch eco/wtu_eco1_tb.patch
-ECO1_NETLIST := $(ECO1)/synth/wtu_synth.v
-ECO1_DB := $(ECO1)/pnr/5_eco1.odb
-ECO1_RUN := $(ECO1)/run
-ECO1_FINAL_DB := $(ECO1_RUN)/pnr/6_final.odb
-ECO1_HANDOFF := $(ECO1_RUN)/build/handoff
-
-eco1-source:
-	$(call stage,eco1_source,$(ECO1)/design.json,eco/apply.sh $(ECO1_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv),\
-	    bash eco/apply.sh $(ECO1) $(ECO1_PATCHES))
-
-eco1-synth: eco1-source
-	$(call stage,eco1_synth,$(ECO1_NETLIST),flow/synth.tcl $(SETTINGS) $(STAMPS)/eco1_source,\
-	    env RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO1)/design.json"))["files"]))')" \
-	    OUT=$(ECO1_NETLIST) yosys -c flow/synth.tcl)
-
-# The ECO stage runs at a thread count of its own, since the detailed
-# router's result depends on it.
-ECO1_THREADS := 12
-
-eco1: eco
-	$(call stage,eco1,$(ECO1_DB),\
-	    flow/eco1.tcl $(SETTINGS) $(SDC_FILES) $(STAMPS)/eco,\
-	    env IN=$(ECO_DB) OUT=$(ECO1_DB) openroad -threads $(ECO1_THREADS) -no_init -no_splash -exit flow/eco1.tcl)
-
-eco1-final: eco1
-	@mkdir -p $(ECO1_RUN)/build $(ECO1_RUN)/pnr
-	@ln -sfn $(CURDIR)/flow $(ECO1_RUN)/flow
-	@ln -sfn $(CURDIR)/constraints $(ECO1_RUN)/constraints
-	$(call stage,eco1_final,$(ECO1_FINAL_DB),\
-	    $(call scripts_of,flow/final.tcl) flow/stream_gds.py $(SETTINGS) $(SDC_FILES) $(STAMPS)/eco1,\
-	    (cd $(ECO1_RUN) && env IN=$(CURDIR)/$(ECO1_DB) OUT=pnr/6_final.odb $(OPENROAD) flow/final.tcl))
-
-eco1-views: eco1-final
-	python3 scripts/read_views.py $(ECO1_HANDOFF)
-
 # Hand-off views, read back as chip integration reads them
 views: final
 	python3 scripts/read_views.py build/handoff
@@ -175,13 +131,9 @@ SIGNOFF_CORES ?= 6
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 
-# Release 1.0 keeps its bench, and the shipping release 1.1 gets the
-# coverage and mutant checks on its patched RTL and bench.
-ci-function: eco1-source
+ci-function:
 	bash scripts/xcheck.sh
-	env DESIGN=$(ECO1)/design.json OUT=build/xcheck_eco1 bash scripts/xcheck.sh
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ci-function
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco1
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-layout: ci-flow
 	env IN=$(PLACE_DB) $(OPENROAD) scripts/check_floorplan.tcl
@@ -196,25 +148,9 @@ model:
 mutant-proofs:
 	bash tests/mutants/run.sh
 
-# Sign-off of the final layouts, 1.0 and the 1.1 ECO
-# Each level runs the command and the project's own checks
-# (scripts/signoff_level.sh). The 1.0 checks run on 3 cores while the ECO
-# is built on 12, and the ECO's checks after them, so that the two never
-# write runs/signoff.csv at once. Both levels always run, and the target fails at the end if either
-# failed.
+# Sign-off of the final layout
+# The command and the project's own checks (scripts/signoff_level.sh)
 signoff:
-	@rm -f build/signoff/failed_levels
 	@$(MAKE) --no-print-directory final
 	@mkdir -p build/signoff
-	@( SIGNOFF_CORES=3 NUM_THREADS=2 bash scripts/signoff_level.sh wtu $(CONFIG) $(FINAL_DB) build/handoff design.json \
-	    || echo wtu >> build/signoff/failed_levels ) & \
-	( $(MAKE) --no-print-directory eco1-final eco1-synth || echo eco1_build >> build/signoff/failed_levels ); \
-	wait
-	@if ! grep -qx eco1_build build/signoff/failed_levels 2>/dev/null; then \
-	    bash scripts/signoff_level.sh wtu_eco1 $(ECO1_CONFIG) $(ECO1_FINAL_DB) $(ECO1_HANDOFF) $(ECO1)/design.json \
-	        || echo wtu_eco1 >> build/signoff/failed_levels; \
-	fi
-	@if [ -s build/signoff/failed_levels ]; then \
-	    echo "signoff: failed: $$(tr '\n' ' ' < build/signoff/failed_levels)"; exit 1; \
-	fi
-	@echo "signoff: every check passed on both levels"
+	SIGNOFF_CORES=10 NUM_THREADS=4 bash scripts/signoff_level.sh wtu $(CONFIG) $(FINAL_DB) build/handoff design.json

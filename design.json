@@ -69,7 +69,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 8,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=lookup_rate",

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Patched copy of the RTL and bench for release 1.1, with its design file
 # Usage: eco/apply.sh OUT_DIR RTL_PATCH [TB_PATCH]
+# Runs at commit 4378df4, whose rtl/ and tb/ are those of release 1.0.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 

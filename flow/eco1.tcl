@@ -1,4 +1,4 @@
-# Functional ECO of release 1.1 on the 1.0 routed database
+# Functional ECO of release 1.1 on the 1.0 routed database, run at commit 4378df4
 # The change adds gates and one flop, places them in free sites next to
 # their loads with every 1.0 cell locked, and routes again only the nets
 # whose pins changed. The final stage then fills, streams and extracts.

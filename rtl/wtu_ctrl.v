@@ -103,15 +103,19 @@ module wtu_ctrl (
     reg  [6:0] flush_bursts;
     reg  [4:0] pack_linger;
     reg        frame_done;
+    reg        disable_held;
+    reg  [1:0] pixel_quiet;
 
     wire flush_busy = flush_wanted | (flush_state != X_IDLE);
     wire size_valid = (cfg_width >= 13'd16) & (cfg_width <= 13'd7168) & (cfg_height != 13'd0);
-    wire start_ready = (frame_state == F_IDLE) & cfg_valid & cfg_enable & size_valid & ~flush_busy;
+    wire pixel_closed = ~pix_open & ~fifo_valid;
+    wire pixel_ready = pixel_rst | (pixel_closed & (pixel_quiet == 2'b11));
+    wire start_ready = (frame_state == F_IDLE) & cfg_valid & cfg_enable & ~disable_held & size_valid & ~flush_busy & pixel_ready;
     wire root_changed = first_frame | (cfg_root != work_root);
     wire drained = ~frame_stop & ~burst_busy & xlat_idle;
 
     assign frame_start = (frame_state == F_START);
-    assign stop = cfg_valid & ~cfg_enable;
+    assign stop = (cfg_valid & ~cfg_enable) | disable_held;
     assign xlat_flush = (flush_state == X_REQUEST);
 
     // Frame sequence
@@ -176,6 +180,33 @@ module wtu_ctrl (
                     end
                 end
             endcase
+        end
+    end
+
+    // Held disable
+    // The packer reads stop only at a line end, and ENABLE can return to 1
+    // before that, so a disable seen while a frame runs is held until the
+    // frame is over.
+    always @(posedge clk) begin
+        if (rst) begin
+            disable_held <= 1'b0;
+        end else begin
+            disable_held <= (frame_state != F_IDLE) & stop;
+        end
+    end
+
+    // Pixel side closed
+    // A frame is armed only once wclk has seen the pixel gate close and the
+    // pixel FIFO empty for two cycles. Pairs written before the pixel side
+    // saw capture fall would otherwise reach the next frame, while the pairs
+    // of the same late window are dropped at the port. The gate flag and the
+    // write pointer cross in separate synchronizers and can arrive one cycle
+    // apart, hence the two cycles. In a pixel-side reset no pair can enter.
+    always @(posedge clk) begin
+        if (rst) begin
+            pixel_quiet <= 2'b00;
+        end else begin
+            pixel_quiet <= {pixel_quiet[0], pixel_closed};
         end
     end
 
@@ -268,14 +299,16 @@ module wtu_ctrl (
         end else begin
             // The pixel side sees capture fall and writes its last pair
             // within about 5 pclk cycles, and the write pointer then takes 3
-            // wclk cycles to cross, about 20 wclk cycles in all. The packer
-            // clock runs 31 cycles after capture falls to take those pairs.
+            // wclk cycles to cross, about 20 wclk cycles in all at the
+            // nominal pclk. The packer clock runs 31 cycles after capture
+            // falls, and at any pclk rate until wclk has seen the pixel gate
+            // close and the FIFO empty, so that it takes those pairs.
             if (capture) begin
                 pack_linger <= 5'd31;
             end else if (pack_linger != 5'd0) begin
                 pack_linger <= pack_linger - 5'd1;
             end
-            gate_pack <= pixel_rst | (frame_state == F_OPEN) | (frame_state == F_START) | capture | (pack_linger != 5'd0) | fifo_valid;
+            gate_pack <= pixel_rst | (frame_state == F_OPEN) | (frame_state == F_START) | capture | (pack_linger != 5'd0) | fifo_valid | pix_open | (pixel_quiet != 2'b11);
             gate_xlat <= (frame_state != F_IDLE) | flush_busy | ~xlat_idle;
             gate_buf <= (frame_state != F_IDLE) | burst_busy;
         end

@@ -15,7 +15,7 @@ module wtu_packer (
 
     input  wire         fifo_valid,
     input  wire [65:0]  fifo_data,
-    output reg          fifo_pop,
+    output wire         fifo_pop,
 
     output reg          out_valid,
     output reg  [255:0] out_data,
@@ -68,15 +68,22 @@ module wtu_packer (
     wire take = take_first | take_line;
 
     // FIFO pop
+    reg pop_state;
+
     always @(*) begin
         case (state)
-            S_WAIT_SOF: fifo_pop = ~halt_now & fifo_valid & (~pair_sof | out_free);
-            S_LINE: fifo_pop = take_line & ~short_end;
-            S_PAD: fifo_pop = words_done & held & fifo_valid;
-            S_DROP: fifo_pop = ~halt_now & fifo_valid;
-            default: fifo_pop = fifo_valid;
+            S_WAIT_SOF: pop_state = ~halt_now & fifo_valid & (~pair_sof | out_free);
+            S_LINE: pop_state = take_line & ~short_end;
+            S_PAD: pop_state = words_done & held & fifo_valid;
+            S_DROP: pop_state = ~pixel_rst & fifo_valid;
+            default: pop_state = fifo_valid;
         endcase
     end
+
+    // A first pair that ends its line stays in the FIFO until its pad ends,
+    // as a short end in S_LINE does. WIDTH is at least 16, so a first pair
+    // never reaches it.
+    assign fifo_pop = pop_state & ~((state == S_WAIT_SOF) & pair_sof & pair_eol);
 
     // Word register
     always @(posedge clk) begin
@@ -176,7 +183,7 @@ module wtu_packer (
                         word_count <= 10'd0;
                         lane <= 2'd0;
                         held <= 1'b0;
-                        if (width_closed & ~pixel_rst & ~stop) begin
+                        if (width_closed & ~pixel_rst) begin
                             state <= S_DROP;
                             ending <= frame_last;
                         end else if (frame_last) begin
@@ -190,8 +197,10 @@ module wtu_packer (
                     end
                 end
 
+                // A long line runs to its pix_eol even after a disable,
+                // since its extra pairs still belong to this frame.
                 S_DROP: begin
-                    if (halt_now) begin
+                    if (pixel_rst) begin
                         state <= S_IDLE;
                     end else if (fifo_valid) begin
                         event_long <= 1'b1;

@@ -247,8 +247,10 @@ module wtu_prefetch (
 
             // A released slot that still has work in flight stays as an
             // orphan until that work returns, so that the work can never
-            // land on the next line of the half.
-            released = line_release && (s[3] == head_parity);
+            // land on the next line of the half. The frame's end releases
+            // both halves, so that no page of a finished frame is looked up
+            // again by a later flush.
+            released = (line_release && (s[3] == head_parity)) || frame_stop;
             in_flight = (progress == LOOK) || (progress == QUEUED) || (progress == WAIT);
 
             if (frame_start) begin

@@ -1,6 +1,8 @@
 # Release 1.1: the functional ECO on the 1.0 final database
 # The same limits as release 1.0. The design file names the patched copies
-# of the RTL and bench that make writes into build/eco1.
+# of the RTL and bench that make writes into build/eco1. This configuration,
+# eco/ and flow/eco1.tcl run at commit 4378df4, the release 1.1 commit. Later
+# commits carry the patches in rtl/ and tb/ and build no ECO level.
 include = "signoff/wtu.limits.toml"
 design = "build/eco1/design.json"
 patience = 4

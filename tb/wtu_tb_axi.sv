@@ -123,6 +123,7 @@ module wtu_tb_axi (
   int         outstanding;
   int         outstanding_peak;
   int         stray_total;
+  longint     b_last_at;
   longint     watch_response;
   longint     watch_first_w;
 
@@ -264,6 +265,7 @@ module wtu_tb_axi (
     r_total = 0;
     outstanding_peak = 0;
     stray_total = 0;
+    b_last_at = -1;
   endfunction
 
   // Page tables
@@ -622,6 +624,7 @@ module wtu_tb_axi (
     if (bvalid && bready) begin
       outstanding--;
       b_total++;
+      b_last_at = cycle;
       if (bresp_q != 0) begin
         b_error_total++;
       end
