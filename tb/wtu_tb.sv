@@ -269,12 +269,15 @@ module wtu_tb;
     end
   end
 
+  // A step may slow pclk to the lowest rate that the specification allows
+  real pclk_period = PCLK_PERIOD;
+
   initial begin
     pclk = 0;
     pclk_phase = real'($urandom_range(3000)) / 1000.0;
     #(pclk_phase);
     forever begin
-      #(PCLK_PERIOD / 2.0);
+      #(pclk_period / 2.0);
       pclk = ~pclk;
     end
   end
@@ -2323,6 +2326,106 @@ module wtu_tb;
     stop_within_line(0, f.root, "disable and enable within line 2");
 
     flush_drain_sweep(f.root);
+
+    long_line_stopped(0, f.root, "disable in a long line");
+    long_line_stopped(1, f.root, "register reset in a long line");
+    long_line_rearmed(f.root);
+  endtask
+
+  // A long line that a disable or rrst_n ends: the frame ends at the line's
+  // pix_eol, not where it reaches WIDTH, so its extra pairs set LINE_LONG.
+  // The source pauses 50 pairs into line 1 while ENABLE is cleared or the
+  // register side is reset, and then sends the rest at one pair per pclk.
+  task automatic long_line_stopped(input bit by_reset, input bit [27:0] root, input string what);
+    frame_t f;
+    counters_t prior;
+    f = make_frame(new_region(12'h000), 4096, 400, 3, root);
+    map_frame(f);
+    read_counters(prior);
+    u_axi.clear_record();
+    u_pixel.clear();
+    load_translations(f);
+    start_frame(f);
+    u_pixel.add_line(200, 1, 1);
+    u_pixel.add_line(210, 0, 1);
+    u_pixel.add_line(200, 0, 1);
+    u_pixel.hold_last = 610 - 250;
+    wait_holding(100000);
+    if (by_reset) begin
+      pulse_resets(0, 0, 1);
+      ring_ready_after_reset();
+      wait_status(STATUS_SYNCED, STATUS_SYNCED, 20000, {what, ": configuration sent again after the register reset"});
+    end else begin
+      reg_write(REG_CTRL, irq_mask);
+      rclk_cycles(12);
+    end
+    u_pixel.hold_last = 0;
+    u_pixel.wait_empty(100000);
+    wait_drained(100000);
+    check_frame(prior, 2, 1, what);
+  endtask
+
+  // A long line whose extra pairs come slowly and carry a pix_sof, ended by
+  // a disable with ENABLE set again at once. The pairs up to line 1's
+  // pix_eol belong to the stopped frame, and the next frame, armed once it
+  // has drained, starts at the next pix_sof at its own BASE and is written
+  // whole.
+  task automatic long_line_rearmed(input bit [27:0] root);
+    frame_t f;
+    frame_t g;
+    counters_t prior;
+    realtime deadline;
+    string what;
+    what = "long line with a pix_sof past WIDTH, disabled and enabled";
+    u_axi.write_latency = 4;
+    u_axi.read_latency = 20;
+    f = make_frame(new_region(12'h000), 8192, 64, 3, root);
+    g = make_frame(new_region(12'h000), 8192, 64, 3, root);
+    map_frame(f);
+    map_frame(g);
+    read_counters(prior);
+    u_axi.clear_record();
+    u_pixel.clear();
+    load_translations(f);
+    start_frame(f);
+    u_pixel.add_line(32, 1, 1);
+    for (int i = 0; i < 72; i++) begin
+      if (i >= 32) begin
+        u_pixel.add_gap(8);
+      end
+      u_pixel.queue.push_back({1'b0, i == 62, i == 71, 32'($urandom), 32'($urandom)});
+    end
+    u_pixel.hold_last = u_pixel.queue.size() - 40;
+    wait_holding(100000);
+    write_frame(g);
+    reg_write(REG_CTRL, irq_mask);
+    rclk_cycles(12);
+    reg_write(REG_CTRL, irq_mask | CTRL_ENABLE);
+    rclk_cycles(12);
+    u_pixel.hold_last = 0;
+    u_pixel.wait_empty(100000);
+    wait_frames(prior.frames + 1, 100000);
+    wait_status(STATUS_BUSY | STATUS_FLUSH_BUSY, STATUS_BUSY, 20000, {what, ": next frame armed"});
+    deadline = $realtime + 20000.0;
+    while (u_axi.reads.size() != 0) begin
+      @(posedge wclk);
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: reads still open with the next frame armed", what));
+      end
+    end
+    repeat (20) @(posedge wclk);
+    u_ref.set_frame(f.base, f.stride, f.width, f.height);
+    check_frame(prior, 2, 1, what);
+
+    read_counters(prior);
+    u_axi.clear_record();
+    u_pixel.clear();
+    load_translations(g);
+    clear_events();
+    queue_frame(g);
+    finish_frame(100000);
+    check_frame(prior, -1, 1, {what, ": next frame"});
+    u_axi.write_latency = 20;
   endtask
 
   // Polls STATUS from a FLUSH write until the flush has completed and the
@@ -2658,6 +2761,90 @@ module wtu_tb;
     finish_frame(200000);
     u_pixel.counting = 0;
     check_frame(prior, -1, 1, "frame held at the halt level");
+
+    quick_drain_sweep(root, PCLK_PERIOD, 1);
+    quick_drain_sweep(root, 2.0 * PCLK_PERIOD, 3);
+    pclk_period = PCLK_PERIOD;
+  endtask
+
+  // A frame that drains at once, followed closely by the next. Frame A's
+  // pages are in the TLB, B returns in 2 cycles, and ENABLE stays 1, so A
+  // has drained within a few cycles of its last pix_eol and the next frame
+  // is armed while frame B (same settings) begins 2 or 3 pclk cycles later.
+  // B must be taken whole or lost up to its next pix_sof, which it lacks.
+  // Line 1 of A carries 1 to 60 pairs past WIDTH to sweep the phase. The
+  // frame that is armed after A or B and ended by the final disable counts
+  // in FRAMES. At half the nominal pclk every third count is run.
+  localparam int QUICK_EXTRA_LAST = 60;
+
+  task automatic quick_drain_sweep(input bit [27:0] root, input real period, input int step);
+    frame_t f;
+    counters_t prior;
+    counters_t latest;
+    bit [66:0] first_log [$];
+    bit [66:0] second_log [$];
+    int gap;
+    int taken;
+    int lost;
+    string what;
+    pclk_period = period;
+    u_axi.write_latency = 2;
+    u_axi.read_latency = 20;
+    f = make_frame(new_region(12'h000), 8192, 64, 2, root);
+    map_frame(f);
+    run_frame(f, 0, $sformatf("frame before the quick drain sweep, pclk period %0.3f ns", period));
+    taken = 0;
+    lost = 0;
+    read_counters(latest);
+    for (int extra = 1; extra <= QUICK_EXTRA_LAST; extra += step) begin
+      gap = 2 + extra % 2;
+      what = $sformatf("quick drain, pclk period %0.3f ns, %0d extra pairs, B %0d cycles after", period, extra, gap);
+      prior = latest;
+      u_axi.clear_record();
+      u_pixel.clear();
+      clear_events();
+      enable();
+      u_pixel.hold_last = 0;
+      u_pixel.add_line(32, 1, 1);
+      u_pixel.add_line(32 + extra, 0, 1);
+      u_pixel.add_gap(gap);
+      u_pixel.add_frame(f.width, f.height);
+      u_pixel.wait_empty(100000);
+      repeat (300) @(posedge wclk);
+      reg_write(REG_CTRL, irq_mask);
+      rclk_cycles(12);
+      wait_drained(100000);
+      read_counters(latest);
+
+      // Frame A, then B if it was taken, then the frame that the disable ended
+      first_log.delete();
+      second_log.delete();
+      foreach (u_pixel.sent[i]) begin
+        if (i < 64 + extra) begin
+          first_log.push_back(u_pixel.sent[i]);
+        end else begin
+          second_log.push_back(u_pixel.sent[i]);
+        end
+      end
+      load_translations(f);
+      u_ref.clear_results();
+      u_ref.predict(first_log, -1, 1);
+      if (latest.frames - prior.frames == 3) begin
+        taken++;
+        u_ref.predict(second_log, -1, 2);
+      end else if (latest.frames - prior.frames == 2) begin
+        lost++;
+      end else begin
+        fail($sformatf("%s: FRAMES counted %0d, expected 2 (B lost) or 3 (B taken)", what,
+                       latest.frames - prior.frames));
+      end
+      u_ref.frames++;
+      check_image(what);
+      check_transactions(what);
+      check_counters(difference(latest, prior), what);
+      check_events(what);
+    end
+    note($sformatf("quick drain, pclk period %0.3f ns: B taken whole %0d times, lost %0d times", period, taken, lost));
   endtask
 
   // Issue latency of isolated bursts
@@ -3177,7 +3364,7 @@ module wtu_tb;
   end
 
   // Watchdog
-  localparam real WATCHDOG_NS = 400000.0;
+  localparam real WATCHDOG_NS = 1000000.0;
 
   initial begin
     #(WATCHDOG_NS);
