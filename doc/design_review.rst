@@ -6,8 +6,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it and recomputing its budgets. Rows R1 to R13 are the faults found
 then. Rows S1 to S5 are cases found by a second reading of the plan. Rows V1
 and V2 are faults that verification found later in the RTL, where the fix
-changed a rule of the specification. Rows F1 to F4, in the section below,
-are faults found in release 1.0. Each row gives the failing case, its
+changed a rule of the specification. Rows F1 to F4 and F5 to F7, in the
+sections below, are faults found in releases 1.0 and 1.1. Each row gives the failing case, its
 severity, the fix now in the specification or the reason for none, and what
 covers it: a bench run (``test=``), a protocol model, a unit bench under
 ``tests/unit``, or a check of the flow or of sign-off. The tables name
@@ -208,6 +208,7 @@ the specification and the interface specification, with short simulations of
 the packer, the ingress and the bench with added steps. Release 1.1 fixes F1,
 F2 and F4 by a functional ECO, and the interface specification states F3 as
 a limit. The covering steps of F1, F2 and F4 must fail on release 1.0.
+Release 1.2 carries these fixes in its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +274,67 @@ a limit. The covering steps of F1, F2 and F4 must fail on release 1.0.
      - ``test=disable`` (a frame stopped by a disable, then FLUSH while
        disabled, no AR may issue, and a flush swept across the drain of a
        frame stopped by a disable, no AR after the flush is written)
+
+Review of release 1.1
+=====================
+
+Release 1.1 was read again for framing faults against the interface
+specification, and its skew schedule against its own rule. Release 1.2 fixes
+F5 and F6 in the RTL, on a new layout built from it, and sets F7's column by
+the rule. The covering steps of F5 and F6 must fail on release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F5
+     - WIDTH 400, HEIGHT 3. Line 1 has 210 pairs, and CTRL is written 0
+       about 50 pairs into it. In S_PAD a line that reached WIDTH without
+       ``pix_eol`` goes to S_DROP only while ``stop`` is 0, and S_DROP
+       leaves on ``stop``, so the packer ends the frame at WIDTH and pops
+       the extra pairs in S_IDLE without LINE_LONG. EVENTS reads 0x01, not
+       0x21. With ENABLE set again, the next frame is armed before line 1's
+       ``pix_eol`` and starts at a ``pix_sof`` among the extra pairs, so
+       its lines are one line off. ``rrst_n`` alone does the same, since
+       its reset values carry ENABLE 0.
+     - high (data corruption)
+     - A line that reached WIDTH goes to S_DROP whatever ``stop`` is, and
+       S_DROP runs to ``pix_eol``, leaving early only on a pixel-side
+       reset. The interface specification states the outcome.
+     - ``test=disable`` (a 210-pair line ended by a disable and by
+       ``rrst_n``, EVENTS 0x21, and a 72-pair line with a ``pix_sof``
+       among its slow extra pairs, disabled and enabled, then a whole frame
+       at a new BASE, every beat checked)
+   * - F6
+     - WIDTH 64, HEIGHT 2, pages in the TLB, B in 2 cycles, ENABLE held at
+       1. Frame A's last line has 1 to 60 pairs past WIDTH, and frame B
+       starts 2 or 3 pclk cycles after A's last ``pix_eol``. A drains at
+       once, and the frame control re-arms with ``capture`` low for only 6
+       or 7 wclk cycles, which the pixel side sees two edges late. B's
+       ``pix_sof`` pair reaches the re-armed packer, and the pairs behind it
+       are dropped at the port, so B's first burst holds pair 0 and pair 4.
+     - high (data corruption)
+     - A frame is armed only after wclk has seen the pixel gate closed and
+       the pixel FIFO empty in three consecutive cycles, except in a
+       pixel-side reset. The packer clock stays open until then. The extra
+       cycles cover the one by which the gate flag and the FIFO pointer can
+       cross apart.
+     - ``test=framing`` (the sweep of 1 to 60 extra pairs with B 2 or 3
+       pclk cycles after A, at the nominal pclk and at half of it; B must
+       be taken whole or lost, every beat checked)
+   * - F7
+     - The skew schedule gives FF targets of 150 ps (nominal, TLB, walker)
+       and 125 ps (buffer), a ratio of 0.556, while its rule scales the SS
+       targets by the routed tree's FF to SS ratio, 162.5 / 241.0 = 0.674 in
+       release 1.0, which gives 182 and 148 ps. The clock check held every
+       sink within 80 ps of figures that the schedule does not derive.
+     - low
+     - The FF column is set by the rule from the release's routed layout,
+       and the clock check recomputes the rule and fails when the column
+       differs from it by more than 1 ps.
+     - own ``clocks`` check (``scripts/clock_check.tcl``)

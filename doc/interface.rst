@@ -4,10 +4,10 @@ Writeback translation unit: interface
 
 The unit has four interfaces: a pixel port from the composition engine in
 pclk, an AXI4 master towards the NoC in wclk, the register ring in rclk, and
-the scan ports. This document states what is seen at them in release 1.1,
-fully enough to verify the unit from its ports. Where release 1.0 behaves
-otherwise, the section Errata of release 1.0 gives what it does. How the unit
-works inside is described in the specification.
+the scan ports. This document states what is seen at them in release 1.2,
+fully enough to verify the unit from its ports. Where release 1.0 or 1.1
+behaves otherwise, the section Errata gives what it does. How the unit works
+inside is described in the specification.
 
 Parameters
 ==========
@@ -85,8 +85,11 @@ Clocks, resets and scan
      - 16
      - scan chain outputs, 0 until the chains are stitched
 
-The three clocks are asynchronous to each other. The resets are asynchronous
-inputs and are synchronized inside in every clock that they act on.
+The three clocks are asynchronous to each other. wclk runs at 900 MHz, and
+pclk and rclk may run at any frequency from half their nominal one up to it.
+Bounds given in cycles hold in those cycles, and the throughput figures hold
+at the nominal frequencies. The resets are asynchronous inputs and are
+synchronized inside in every clock that they act on.
 
 Pixel signals
 -------------
@@ -371,7 +374,9 @@ lines make up within the next 512 lines. Four walkers do not help, since
 only one page of each of the two lines is walked at a time. When every walk
 is four reads (STRIDE of 2 MB or more), a line needs about 217 cycles and the
 narrowest line is about 143 pixels. For example, 16-pixel lines with STRIDE
-4096 keep ``pix_halt`` at 1 for 5,335 pclk cycles over 1,300 lines.
+4096 keep ``pix_halt`` at 1 for about 5,300 pclk cycles over 1,300 lines, a
+figure that moves by several percent with the clock phases and the fabric's
+timing.
 
 A source that sends more than 4 pairs after ``pix_halt`` rises can lose pairs.
 The line that lost them then ends short and is handled as below.
@@ -413,9 +418,16 @@ Framing
 The first frame after ENABLE starts with the first ``pix_sof``, and pairs
 before it are dropped without an error. A frame ends after HEIGHT lines, and
 pairs after its end are dropped until the next frame is armed and sees its
-``pix_sof``. A new frame is armed only after the previous one has drained, so
-a source that starts a frame earlier loses that frame up to its next
-``pix_sof``.
+``pix_sof``. A new frame is armed only after the previous one has drained and
+the pixel side has stopped taking pairs for it, so a source that starts a
+frame earlier loses that frame up to its next ``pix_sof``. A frame whose
+``pix_sof`` arrives while the unit re-arms is either taken whole or lost up
+to its next ``pix_sof``, never taken with pairs missing.
+
+A line is in progress until its ``pix_eol``, also past WIDTH. For a disable,
+``rrst_n`` or ``prst_n``, the line in progress is the line that the unit is
+taking in wclk. It lags the port by the pairs in the pixel FIFO (up to 8) and
+a few synchronizer cycles.
 
 .. list-table::
    :header-rows: 1
@@ -427,25 +439,34 @@ a source that starts a frame earlier loses that frame up to its next
      - the line is padded with zero pixels to WIDTH, with full strobes, and
        LINE_SHORT is set
    * - more than WIDTH pixels before ``pix_eol``
-     - the pixels past WIDTH are dropped and LINE_LONG is set
+     - the pixels past WIDTH are dropped and LINE_LONG is set, also when a
+       disable or ``rrst_n`` ends the frame at this line (erratum F5 of
+       release 1.1)
    * - ``pix_sof`` and ``pix_eol`` on the first pair
      - since release 1.1 the first line is a short line of one pair. It is
        padded to WIDTH like any short line and LINE_SHORT is set, and the next
        line starts with the pair after it. Release 1.0 lost the next line's
        first pair (erratum F1).
    * - ``pix_sof`` inside a frame
-     - SOF is set, and the pair is taken as an ordinary pair
+     - SOF is set, and the pair is taken as an ordinary pair, also past
+       WIDTH in a line that ends the frame
    * - disable, or the register side reset
      - the frame ends at the end of the line in progress, or at once between
        lines, once ENABLE 0 has reached wclk (for a register-side reset, when
        the reset values have been sent again). ENABLE set to 1 again before
        that line ends does not undo it.
    * - pixel-side reset
-     - the line in progress is padded to WIDTH and LINE_SHORT is set, then the
-       frame ends. A frame that has received no pixel stays armed.
+     - the line in progress is padded to WIDTH and LINE_SHORT is set (a line
+       that already holds WIDTH pixels is not padded and sets no
+       LINE_SHORT), then the frame ends. A frame that has received no pixel
+       stays armed. A pixel counts as received once its pair has reached
+       wclk, so a reset that meets the frame's ``pix_sof`` pair in the pixel
+       FIFO leaves the frame armed.
 
 Every frame that started and has drained raises FRAME_DONE and counts in
-FRAMES, whatever ended it, except one abandoned by a wclk reset.
+FRAMES, whatever ended it, except one abandoned by a wclk reset. A frame
+starts when it is armed (BUSY 1), so one that a disable ends before its
+``pix_sof`` still raises FRAME_DONE and counts in FRAMES.
 
 Page tables
 ===========
@@ -515,8 +536,9 @@ the walk context, at most one outstanding for each ARID and four in all. R
 responses of different IDs may return in any order. An R beat whose ID has no
 read outstanding is ignored, and so is a beat on an ID whose AR has not yet
 been accepted. A read counts as outstanding from its AR handshake until its R
-beat. The R latency sets only the walk time, and the workload assumes 100
-wclk cycles.
+beat. The fabric must not return a beat in the cycle of its own AR
+handshake, as AXI requires. The R latency sets only the walk time, and the
+workload assumes 100 wclk cycles.
 
 From the R handshake that completes a page's walk, with bursts of that page
 buffered at the head and the fabric ready, the first W beat of the head burst
@@ -705,7 +727,9 @@ Registers are 32 bits at word addresses. Every register resets to 0 with
      - the first configuration transfer since the last reset of either the
        rclk or the wclk side has been acknowledged
    * - FLUSH_BUSY
-     - a flush has been requested and has not completed
+     - a flush has been requested, over the ring or by the unit before a
+       frame with a new ROOT or the first frame after a wclk reset, and has
+       not completed
    * - IDLE
      - all four root clock gates are closed
 
@@ -734,7 +758,9 @@ Status and counters cross from wclk in snapshots that run continuously. A
 read returns a snapshot taken in wclk at most 10 rclk cycles before its header
 arrives. After a reset of either side, STATUS and the counters read 0 until
 the first snapshot after it arrives. EVENTS and FAULT_VA are kept in rclk and
-only ``rrst_n`` clears them.
+only ``rrst_n`` clears them. Events and faults that occur while ``rrst_n`` is
+low are not reported, nor are those in the few wclk cycles around its
+edges.
 
 EVENTS bits are set from the snapshots and cleared by writing 1. When a
 snapshot sets a bit in the cycle that a write clears it, the bit stays set.
@@ -775,7 +801,8 @@ three edges of each clock after the port rises.
    * - ``prst_n``
      - ``pix_halt`` 1 and pairs dropped. The line in progress is padded and
        LINE_SHORT set, buffered bursts are written, and a frame that had
-       received pixels ends and drains. AXI and the ring go on.
+       received pixels ends and drains. A pixel counts as received once its
+       pair has reached wclk (section Framing). AXI and the ring go on.
    * - ``rrst_n``
      - ring outputs 0 and words lost, registers to their reset values,
        SYNCED 0. A frame in progress goes on with the configuration it
@@ -879,6 +906,20 @@ Requests that meet
        second alone (section Register timing), and the frame then goes on.
        Release 1.0 lost the disable when ENABLE was 1 again at the line end,
        and wrote the frame to HEIGHT lines (erratum F2).
+   * - a disable or ``rrst_n`` in a line that runs past WIDTH
+     - The frame ends at that line's ``pix_eol``. The pairs past WIDTH are
+       dropped and set LINE_LONG, and a ``pix_sof`` among them sets SOF. If
+       ENABLE is 1 again, the next frame is armed only after that
+       ``pix_eol`` and starts at the next ``pix_sof`` after it. Release 1.1
+       ended the frame where the line reached WIDTH (erratum F5).
+   * - a frame's ``pix_sof`` and the re-arm after the previous frame
+     - A frame is armed once the previous one has drained and the pixel side
+       has stopped taking pairs for it, a few pclk cycles after the previous
+       frame's last ``pix_eol`` has reached wclk at the earliest. A frame
+       whose ``pix_sof`` reaches the port after the pixel side has been
+       opened again is taken whole, and one whose ``pix_sof`` comes earlier
+       is lost up to its next ``pix_sof``. Release 1.1 could take it from its ``pix_sof`` pair with
+       the next pairs missing (erratum F6).
    * - ``rrst_n`` alone, then ENABLE written again before the line ends
      - The registers reset, and the configuration sent again after the reset
        carries ENABLE 0, which is a disable. Since release 1.1 the frame ends
@@ -918,12 +959,15 @@ The workload has 3840-pixel lines, a STRIDE that makes every page of every
 line new (a TLB miss on every page), R and B latencies of 100 wclk cycles and
 a fabric that is always ready.
 
-Errata of release 1.0
-=====================
+Errata
+======
+
+Release 1.0
+-----------
 
 The review of release 1.0 found four cases in which it differs from this
 specification (design review, section Review of release 1.0). Release 1.1
-fixes F1, F2 and F4, and states F3 as a limit.
+fixes F1, F2 and F4, and states F3 as a limit, which release 1.2 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -931,7 +975,7 @@ fixes F1, F2 and F4, and states F3 as a limit.
 
    * - Id
      - Release 1.0 at the ports
-     - Release 1.1
+     - Release 1.1 and 1.2
    * - F1
      - A first pair with both ``pix_sof`` and ``pix_eol`` left the pixel FIFO
        at once. ``pix_halt`` fell a few pclk cycles into the pad, pairs sent
@@ -962,3 +1006,42 @@ fixes F1, F2 and F4, and states F3 as a limit.
        4096 bytes halt after about 1,200 lines. No data is lost.
      - Unchanged, and a known limit. Removing it needs more than two lines
        in translation, which is an architecture change.
+
+Release 1.1
+-----------
+
+Two framing cases of release 1.1 differ from this specification (design
+review, section Review of release 1.1). Release 1.2 fixes both. Release 1.0
+behaves as release 1.1 in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - Id
+     - Release 1.1 at the ports
+     - Release 1.2
+   * - F5
+     - A disable or ``rrst_n`` that reached wclk in a line that runs past
+       WIDTH ended the frame where the line reached WIDTH. The pairs past
+       WIDTH were dropped without LINE_LONG, and a ``pix_sof`` among them
+       set no SOF. With ENABLE 1 again, the next frame could be armed
+       before that line's ``pix_eol`` and start at a ``pix_sof`` among its
+       extra pairs. Its first line then held the old line's last pairs,
+       padded to WIDTH with LINE_SHORT, and each later line held the line
+       sent before it. For example, with WIDTH 400 a 210-pair line ended by
+       a disable 50 pairs in left EVENTS at 0x01 instead of 0x21.
+     - The frame ends at the line's ``pix_eol``, the extra pairs set
+       LINE_LONG (and SOF for a ``pix_sof``), and the next frame starts at
+       the next ``pix_sof`` after it (section Requests that meet).
+   * - F6
+     - A frame that drained within a few cycles of its last ``pix_eol``
+       re-armed before the pixel side had seen it end. A next frame whose
+       ``pix_sof`` came 2 or 3 pclk cycles after that ``pix_eol`` was taken
+       from its ``pix_sof`` pair, the next one to three pairs were dropped
+       at the port, and its first line came out early by that many pairs,
+       ended short with LINE_SHORT and was padded. This needs the frame's
+       pages in the TLB and B responses within a few cycles.
+     - The frame is armed only after the pixel side has stopped taking
+       pairs, so a next frame is taken whole or lost up to its next
+       ``pix_sof`` (section Requests that meet).

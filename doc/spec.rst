@@ -666,8 +666,17 @@ Frame start, end and drain
 --------------------------
 
 A frame starts when the shadow is valid, its ENABLE is 1, its SIZE is in range
-(WIDTH from 16 to 7168, HEIGHT at least 1), the previous frame has drained and
-no flush is pending or in progress. If the shadow ROOT differs from the
+(WIDTH from 16 to 7168, HEIGHT at least 1), the previous frame has drained, no
+flush is pending or in progress, no disable of the previous frame is still
+held, and the pixel side has closed. The pixel side has closed when wclk has
+seen the pixel gate's open flag (``u_sync_pix_open``) at 0 and the pixel FIFO
+empty in this cycle and the two before, or while the pixel side is in reset.
+Without that wait a frame that drains at once would re-arm while the pixel
+side still took pairs with the old ``capture`` level, which reaches pclk two
+edges late. Those pairs would reach the armed packer while the pairs after
+them were dropped at the port. The gate flag and the FIFO's write pointer
+cross in separate synchronizers and can arrive a cycle apart, hence the three
+cycles. If the shadow ROOT differs from the
 previous frame's working ROOT, or this is the first frame after a wclk reset,
 a flush is done first. At the start the control block pulses ``frame_start``
 to the translation block and arms the ingress. The prefetcher begins lines 0
@@ -676,7 +685,13 @@ is, when every burst of line l-1 has been issued or dropped.
 
 The armed ingress drops pairs until the first ``pix_sof``. A frame ends after
 HEIGHT lines. When the shadow is valid and its ENABLE is 0, it ends at the end
-of the line in progress, or at once if no line is in progress. While the
+of the line in progress, or at once if no line is in progress. A disable seen
+while a frame is busy is held in ``disable_held`` until the frame is back in
+idle, because the packer reads ``stop`` only at a line end and ENABLE can
+return to 1 before then. A line ends at its ``pix_eol``: a line that reaches
+WIDTH first goes on in S_DROP, dropping its extra pairs with LINE_LONG (and
+SOF for a ``pix_sof``) up to its ``pix_eol`` whether ``stop`` is set or not,
+and only a pixel-side reset ends it early. While the
 shadow is invalid the frame goes on. A pixel-side reset ends it after padding
 the line in progress. Pairs after the end are dropped. At the end the control
 block pulses ``frame_stop``, and the frame drains: every buffered burst is
@@ -881,8 +896,8 @@ enable is ``scan_en``.
      - wclk
      - packer, FIFO read half
      - ``w_wrst`` or ``w_prst``, a frame armed or active, the FIFO not empty,
-       or within 31 cycles after capture is turned off, while the last pairs
-       and the capture level cross
+       within 31 cycles after capture is turned off, or until the pixel side
+       has closed, while the last pairs and the capture level cross
    * - ``u_gate_xlat``
      - wclk
      - prefetcher, TLB, miss handling, walker, 5 register-file macros
@@ -1285,23 +1300,27 @@ paths are registers and muxes rather than logic (run r01). The gap is
 reported as it stands, because the sizing rule allows no logic that serves
 no function.
 
-Release 1.1
-===========
+Releases
+========
 
-Release 1.1 changes the block after its freeze, as a functional ECO on the
-routed database of release 1.0. It fixes F1, F2 and F4 of the design review
-(section Review of release 1.0). F3 needs more than two lines in
-translation, which is an architecture change, so release 1.1 leaves it as it
-is and the interface specification states it as a limit (section Pixel
-port).
+Release 1.0 is the block as frozen (RTL at 282d789, release commit 0c37783).
+Release 1.1 changed it after the freeze as a functional ECO on the routed
+database of release 1.0, which fixed F1, F2 and F4 of the design review. Its
+stage ``flow/eco1.tcl``, its patches in ``eco/`` and its sign-off
+configuration ``signoff/wtu_eco1.toml`` run at commit 4378df4, where make
+builds release 1.0 from the frozen RTL and applies them. F3 needs more than
+two lines in translation, which is an architecture change, and every release
+keeps it as a stated limit (interface specification, section Pixel port).
 
-RTL changes
------------
+Release 1.2 fixes F5 and F6 (design review, section Review of release 1.1).
+The RTL in ``rtl/`` carries the changes of release 1.1 and these two, and the
+block is laid out again from it by the same flow. A second functional ECO on
+the 1.1 database would have made make rebuild release 1.0, apply the 1.1 ECO
+and then the new one, and sign off three levels in one run, about seven
+hours on our build machine by the times of run r13. The new layout is one level, and every figure of
+the targets table is measured on it again.
 
-The RTL in ``rtl/`` stays that of release 1.0. The changes are a patch,
-``eco/wtu_eco1_rtl.patch``, which make applies to a copy.
-
-.. list-table::
+.. list-table:: RTL changes since the freeze
    :header-rows: 1
    :widths: 16 8 76
 
@@ -1317,89 +1336,22 @@ The RTL in ``rtl/`` stays that of release 1.0. The changes are a patch,
      - F2
      - A disable that wclk sees while a frame is busy is held in
        ``disable_held`` until the frame is back in idle, and holds off the
-       next frame start for that first idle cycle, because the packer reads
-       ``stop`` only at a line end and ENABLE can return to 1 before then.
+       next frame start for that first idle cycle.
    * - ``wtu_prefetch``
      - F4
      - ``frame_stop`` releases both halves of the slot table, as a line
        release releases one half, because slots left resolved by a frame
        that ended early were returned to pending and walked by a later
        flush.
-
-Functional ECO stage
---------------------
-
-The changes are made on the routed database of release 1.0 by a stage of
-their own, ``flow/eco1.tcl``. It starts from the database that the 1.0 ECO
-stage wrote, before fill, and the final stage fills the result as it fills
-release 1.0. The frozen check does not count fillers. It finds every register it needs by its RTL name and reads its
-output net, so the edits do not depend on the names that synthesis gave to
-other nets. It adds the gates and the one flop that the patch needs and
-moves no cell of release 1.0. Each new cell starts at the mean place of the
-1.0 cells on its nets and is legalized with every 1.0 cell locked. Every
-net with a new or moved pin loses its wires, the global router reroutes
-those nets incrementally and the detailed router routes them, and the final
-stage then writes the views from the result as it does for release 1.0.
-
-The detailed router reads back the 1.0 wires of the clock tree's root nets
-as breaking their double-spacing rule next to the supply rails at the
-pins' access vias, where the 1.0 route that drew them left no marker, and
-then rips them up and routes them again. While it runs, the
-untouched nets therefore carry no non-default rule, and they get it back
-after. The router writes every net when it ends, so each untouched wire is
-copied before it starts, and a wire whose shapes the router kept gets its
-1.0 data back. The untouched nets that the router moved to make room for
-the change keep their new wires and are listed in the stage's report.
-
-The edits follow the patch register by register, so that the netlist is
-equivalent to the patched RTL.
-
-- F1: the seven flops of the pixel FIFO's read pointer keep their value
-  (or take the reset) when the packer's one-hot S_WAIT_SOF bit is set and
-  the FIFO's head entry carries both sof and eol. The head entry's two flags
-  are selected from the eight entries by the read pointer.
-- F2: the new flop is set when the frame state is not idle and stop is
-  true, and cleared by reset. Every functional load of the configuration's
-  valid and enable flops moves behind two gates that give valid | held and
-  enable & ~held, which makes stop = valid & ~enable | held and holds off a
-  frame start while the flop is set. The valid flop's own next state and
-  the scan path keep the raw outputs.
-- F4: in the cycle of frame_stop, each of the 16 slots keeps a phase of
-  work in flight (LOOK, QUEUED or WAIT) and becomes an orphan, and goes
-  EMPTY otherwise. This is the 1.0 next state with frame_stop counted as a
-  release of both halves.
-
-New loads on the reset synchronizers, frame_stop and the read pointer hang
-on buffers of their own, so that no 1.0 path slows down. The buffer of each
-read pointer register starts on the register's own place, since the
-register's 1.0 paths into the packer had about 30 ps of setup margin in
-release 1.0, and longer wires to the new loads used it up. The orphan flag's gate takes the late
-phase bits through two levels of logic. The patched RTL is synthesized only as the
-reference for equivalence, against which the netlist of the ECO is checked,
-and no layout is built from it. The RTL, the bench and the flow scripts of
-release 1.0 are unchanged, so make still rebuilds release 1.0 as it was, and
-the functional ECO starts from that database.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Quantity
-     - Value
-   * - cells added
-     - 191 (190 gates and one flop)
-   * - flops added
-     - 1
-   * - nets with a new or moved pin
-     - 297 (191 of them new)
-   * - untouched nets that the router moved
-     - 47 (run r12)
-   * - placed cells after the ECO
-     - 34,504
-
-The new flop, ``u_ctrl.disable_held``, is a plain flop outside the scan
-chains. We keep it out because its state never outlives a frame. Reset
-clears it, and so does the first cycle in which the frame state is idle.
-Leaving the chains as they are keeps the order and length of every chain at
-the scan ports, and with them the test patterns of release 1.0. The logic
-that only this flop observes is therefore not covered by scan.
+   * - ``wtu_packer``
+     - F5
+     - A line that reached WIDTH goes to S_DROP whatever ``stop`` is, and
+       S_DROP leaves only at ``pix_eol`` or on a pixel-side reset, because a
+       disable ended the frame at WIDTH and left the extra pairs, with any
+       ``pix_sof`` among them, to the next frame.
+   * - ``wtu_ctrl``
+     - F6
+     - A frame starts only once the pixel side has closed (section Frame
+       start, end and drain), and the packer's gate stays open until then,
+       because a frame that drained at once re-armed before the pixel side
+       saw ``capture`` fall.

@@ -399,6 +399,30 @@ foreach mode {func shift} {
 }
 unset ::env(CLOCK_CHECK_CORNER) ::env(CLOCK_CHECK_MODE)
 
+# FF targets by the schedule's rule
+# Each FF target is the SS target scaled by the ratio of the nominal group's
+# mean arrival at FF to that at SS, and the table gives it to the whole ps.
+set rule_rows {}
+set means {}
+foreach row $rows {
+    if {[lindex $row 0] ne "group"} continue
+    lassign $row kind group tag count low mean high target
+    dict set means $group $tag $mean
+}
+if {![dict exists $means nominal ss] || ![dict exists $means nominal ff]} {
+    lappend failures "the FF rule needs the nominal group's mean at SS and FF"
+} elseif {![catch {read_schedule $schedule_file $schedule_groups} targets]} {
+    set ratio [expr {[dict get $means nominal ff] / [dict get $means nominal ss]}]
+    foreach group $schedule_groups {
+        set rule [expr {[dict get $targets $group ss] * $ratio}]
+        set table [dict get $targets $group ff]
+        lappend rule_rows [list $group $ratio $rule $table]
+        if {abs($table - $rule) > 1.0} {
+            lappend failures "group $group has an FF target of $table ps, but the rule gives [format %.1f $rule] ps (ratio [format %.3f $ratio])"
+        }
+    }
+}
+
 # Table
 set report [open $report_file w]
 foreach channel [list stdout $report] {
@@ -407,6 +431,12 @@ foreach channel [list stdout $report] {
         if {[lindex $row 0] ne "group"} continue
         lassign $row kind group tag count low mean high target
         puts $channel [format "%-8s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $group [string toupper $tag] $count $low $mean $high $target]
+    }
+    puts $channel ""
+    puts $channel [format "%-8s %8s %8s %8s  %s" group ratio rule table "(FF target, ps)"]
+    foreach row $rule_rows {
+        lassign $row group ratio rule table
+        puts $channel [format "%-8s %8.3f %8.1f %8.1f" $group $ratio $rule $table]
     }
     puts $channel ""
     puts $channel [format "%-8s %-6s %6s %8s %8s %8s  %s" clock corner sinks min mean max "(late arrival)"]
