@@ -63,6 +63,22 @@ utl::report [format "Before the ECO: setup %.1f ps, hold %.1f ps" $setup_before 
 set hold_swap_margin 8.0
 set swap_setup_room 40.0
 set swaps {}
+
+# A pin slack query between a swap of a scan chain's first flop and the next
+# reading can leave a stale entry in OpenSTA's worst-slack record, zero minus
+# the latest arrival at that SI pin (run r11). A reading that has fallen is
+# therefore taken again after a full timing update before it undoes a swap.
+proc worst_slacks {setup_floor hold_floor} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$setup < $setup_floor || $hold < $hold_floor} {
+        sta::find_timing_cmd 1
+        set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    }
+    return [list $setup $hold]
+}
+
 for {set round 1} {$round <= 3} {incr round} {
     set candidates {}
     foreach path_end [find_timing_paths -path_delay min -slack_max $hold_swap_margin \
@@ -92,8 +108,7 @@ for {set round 1} {$round <= 3} {incr round} {
             continue
         }
         replace_cell [get_cells $name] [lindex $flavor 0]
-        set setup_swapped [sta::time_sta_ui [sta::worst_slack_cmd max]]
-        set hold_swapped [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        lassign [worst_slacks $setup_before $hold_before] setup_swapped hold_swapped
         if {$setup_swapped < $setup_before || $hold_swapped < $hold_before} {
             replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
             continue
@@ -105,7 +120,7 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
 }
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_before} {
+if {[lindex [worst_slacks $setup_before -INF] 0] < $setup_before} {
     utl::error FLW 44 "Setup fell below its value before the threshold swap."
 }
 set channel [open $report_dir/eco_vt_swaps.rpt w]
