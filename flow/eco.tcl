@@ -84,8 +84,11 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach path_end [find_timing_paths -path_delay min -slack_max $hold_swap_margin \
             -group_path_count 1000 -endpoint_path_count 1] {
         foreach pin [[$path_end path] pins] {
+            if {[$pin is_top_level_port]} {
+                continue
+            }
             set cell [get_cells -quiet -of_objects $pin]
-            if {$cell eq ""} {
+            if {[llength $cell] != 1} {
                 continue
             }
             set master [get_property $cell ref_name]
