@@ -49,14 +49,18 @@ Schedule
    =======  ======================================  =======  =======
    Group    Sinks                                   SS (ps)  FF (ps)
    =======  ======================================  =======  =======
-   nominal  every flop, every port register         270      150
-   buffer   sixteen buffer macros                   220      125
-   TLB      four TLB macros                         270      150
-   walker   walk cache and miss table               270      150
+   nominal  every flop, every port register         270      182
+   buffer   sixteen buffer macros                   220      148
+   TLB      four TLB macros                         270      182
+   walker   walk cache and miss table               270      182
    =======  ======================================  =======  =======
 
-The FF targets are the SS targets scaled by the ratio of the tree's mean
-arrival at FF to that at SS on the routed block.
+The FF targets are the SS targets scaled by the ratio of the nominal group's
+mean arrival at FF to that at SS on the routed block, given to the whole ps.
+On the routed block of run r14 the ratio is 156.0 / 232.0 = 0.672, which
+gives 181.5 and 147.9 ps. The clock check computes the ratio from the
+layout it reads and fails when a target in the table differs from the rule
+by more than 1 ps, so a new layout needs the column set again.
 
 Why each group sits where it does
 =================================
@@ -111,69 +115,10 @@ extracted parasitics, one corner per session. An arrival is the midpoint of
 the early and late arrival under the 5% derate, as sign-off takes it, and
 the insertion delay is the late arrival.
 
-Run r07 (commit bc06d5d) gave these arrivals in ps, all within the 80 ps
-window of their schedule and under the 350 ps cap at every sink.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Sinks
-     - SS min
-     - SS mean
-     - SS max
-     - SS target
-     - FF mean
-     - FF target
-   * - nominal
-     - 5,507
-     - 217.8
-     - 247.6
-     - 275.0
-     - 270
-     - 166.9
-     - 150
-   * - TLB
-     - 8
-     - 248.2
-     - 248.8
-     - 249.4
-     - 270
-     - 167.7
-     - 150
-   * - buffer
-     - 16
-     - 174.9
-     - 188.9
-     - 210.3
-     - 220
-     - 127.5
-     - 125
-   * - walker
-     - 4
-     - 231.6
-     - 232.0
-     - 232.4
-     - 270
-     - 159.6
-     - 150
-
-A two-port macro has two clock pins, so the TLB group has 8 sinks and the
-walker group 4. The port registers were at most 26.0 ps from the mean wclk
-register arrival at SS and 21.7 ps at FF, against the 45 ps that the
-schedule allows. The nominal group's mean lies 22 ps below its target at SS,
-so the buffer group's offset from it is 59 ps rather than the planned 50.
-
-Run r08 (commit 37c931d) kept every group within its window too: at SS the
-nominal group spans 206.6 to 268.2 ps (mean 240.7), the buffer macros 179.2
-to 199.8, the TLB ways 227.1 to 228.6 and the walker macros 239.7 to 240.6,
-and the port registers lie at most 21.0 ps from the mean.
-
-Run r10, the release run (commit 89236f3), gave these arrivals in ps, the
-same as the closing run r09 to the tenth of a ps, since the two share their
-tree and the ECO stage's threshold swaps do not touch it. Every group is
-within 80 ps of its schedule at SS and FF, and the latest wclk sink arrives
-at 289.2 ps at SS (late arrival under the 5% derate), under the 350 ps cap.
+Run r14, the layout of release 1.2 (the flow content of commit 906f36d), gave
+these arrivals in ps. Every sink is within 80 ps of its group's target at
+SS and FF, and the latest wclk sink arrives at 269.0 ps at SS (late arrival
+under the 5% derate), under the 350 ps cap.
 
 .. list-table::
    :header-rows: 1
@@ -189,47 +134,49 @@ at 289.2 ps at SS (late arrival under the 5% derate), under the 350 ps cap.
      - FF max
      - FF target
    * - nominal
-     - 5,507
-     - 207.0
-     - 241.0
-     - 268.2
+     - 5,510
+     - 206.1
+     - 232.0
+     - 248.6
      - 270
-     - 141.2
-     - 162.5
-     - 183.6
-     - 150
+     - 136.4
+     - 156.0
+     - 170.7
+     - 182
    * - TLB
      - 8
-     - 226.4
-     - 227.0
-     - 227.9
+     - 230.2
+     - 230.5
+     - 231.2
      - 270
-     - 152.7
-     - 153.3
-     - 154.0
-     - 150
+     - 154.4
+     - 154.7
+     - 155.5
+     - 182
    * - buffer
      - 16
-     - 178.6
-     - 190.4
-     - 199.8
+     - 178.3
+     - 188.7
+     - 203.6
      - 220
-     - 121.1
-     - 129.1
-     - 136.1
-     - 125
+     - 120.0
+     - 128.6
+     - 139.2
+     - 148
    * - walker
      - 4
-     - 240.8
-     - 241.1
-     - 241.7
+     - 219.9
+     - 220.3
+     - 220.9
      - 270
-     - 166.7
-     - 167.1
-     - 167.6
-     - 150
+     - 152.5
+     - 152.9
+     - 153.4
+     - 182
 
-The wclk port registers lie at most 18.9 ps from the mean register arrival at
-SS and 15.9 ps at FF. The far-pin buffer of the clock tree stage puts
-``pix_halt``'s register 35.5 ps after the mean pclk register arrival at SS,
-where r08 had 16.8 ps, still inside the 45 ps that the schedule allows.
+A two-port macro has two clock pins, so the TLB group has 8 sinks and the
+walker group 4. The wclk port registers lie at most 25.9 ps from the mean
+register arrival at SS and 19.6 ps at FF, and the pclk ones 18.1 ps and
+17.2 ps, against the 45 ps that the schedule allows. The nominal group's
+mean lies 38 ps below its target at SS, inside the window, and the buffer
+group's offset from it is 43 ps rather than the planned 50.

@@ -126,14 +126,161 @@ for {set round 1} {$round <= 3} {incr round} {
 if {[lindex [worst_slacks $setup_before -INF] 0] < $setup_before} {
     utl::error FLW 44 "Setup fell below its value before the threshold swap."
 }
+# Hold margin by delay cells
+# A hold path that stays under the margin after the threshold swaps, such
+# as a scan input's short path to the first flop of its chain, gets its
+# BUFx2 cells swapped to HB2xp67 of the same flavor, one at a time, until it
+# reaches the margin. The delay cell has the same size, and its pins hold
+# the bars of BUFx2's pins that the router lands on, so a cell is swapped
+# only where every routed via on its pins lies on the delay cell's pin too.
+# No wire moves. The platform bars the xp cells from synthesis and repair,
+# which is why this stage places them itself.
+set delay_margin 5.0
+set delay_swaps {}
+
+proc pin_boxes {master_name term_name} {
+    set boxes {}
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        return $boxes
+    }
+    set mterm [$master findMTerm $term_name]
+    if {$mterm eq "NULL"} {
+        return $boxes
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "M1"} {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# Every via on the cell's signal pins, in the master's coordinates, must lie
+# on a pin box of the new master.
+proc access_kept {inst new_master} {
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set orient [$inst getOrient]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set boxes [pin_boxes $new_master [[$iterm getMTerm] getName]]
+        set wire [$net getWire]
+        if {$wire eq "NULL" || ![llength $boxes]} {
+            return 0
+        }
+        set iterator [odb::new_dbWirePathItr]
+        set path [odb::new_dbWirePath]
+        set path_shape [odb::new_dbWirePathShape]
+        set kept 1
+        set landed 0
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {![$shape isVia]} {
+                    continue
+                }
+                set x [expr {([$shape xMin] + [$shape xMax]) / 2 - [$box xMin]}]
+                set y [expr {([$shape yMin] + [$shape yMax]) / 2 - [$box yMin]}]
+                if {$x < 0 || $x > $width || $y < 0 || $y > $height} {
+                    continue
+                }
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                if {[[$via getBottomLayer] getName] ne "M1"} {
+                    continue
+                }
+                if {$orient in {MY R180}} {
+                    set x [expr {$width - $x}]
+                }
+                if {$orient in {MX R180}} {
+                    set y [expr {$height - $y}]
+                }
+                set inside 0
+                foreach pin_box $boxes {
+                    lassign $pin_box x0 y0 x1 y1
+                    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                        set inside 1
+                    }
+                }
+                set kept [expr {$kept && $inside}]
+                incr landed
+            }
+        }
+        odb::delete_dbWirePathItr $iterator
+        odb::delete_dbWirePath $path
+        odb::delete_dbWirePathShape $path_shape
+        if {!$kept || !$landed} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Candidates are gathered first, since a swap invalidates the paths found.
+set delay_candidates {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $delay_margin \
+        -group_path_count 100 -endpoint_path_count 1] {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] == 1 && [regexp {^BUFx2_ASAP7_75t_(L|R)$} [get_property $cell ref_name]]} {
+            lappend cells $cell
+        }
+    }
+    lappend delay_candidates [[$path_end path] pin] $cells
+}
+
+set setup_floor [sta::time_sta_ui [sta::worst_slack_cmd max]]
+foreach {endpoint cells} $delay_candidates {
+    foreach cell $cells {
+        if {[get_property $endpoint slack_min] >= $delay_margin} {
+            break
+        }
+        set master [get_property $cell ref_name]
+        if {![regexp {^BUFx2_ASAP7_75t_(L|R)$} $master match flavor]} {
+            continue
+        }
+        set delay_master HB2xp67_ASAP7_75t_$flavor
+        set inst [$block findInst [get_full_name $cell]]
+        set library_cell [get_lib_cells -quiet */$delay_master]
+        if {$inst eq "NULL" || $library_cell eq "" || ![access_kept $inst $delay_master]} {
+            continue
+        }
+        set hold_floor [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        replace_cell $cell [lindex $library_cell 0]
+        lassign [worst_slacks $setup_floor $hold_floor] setup_swapped hold_swapped
+        if {$setup_swapped < $setup_floor || $hold_swapped < $hold_floor} {
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+            continue
+        }
+        lappend delay_swaps [get_full_name $cell] $master
+    }
+}
+
 set channel [open $report_dir/eco_vt_swaps.rpt w]
 foreach {name master} $swaps {
     puts $channel "$name $master"
 }
+foreach {name master} $delay_swaps {
+    puts $channel "$name $master delay"
+}
 close $channel
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-utl::report [format "After [expr {[llength $swaps] / 2}] LVT to RVT swaps: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+utl::report [format "After [expr {[llength $swaps] / 2}] LVT to RVT swaps and [expr {[llength $delay_swaps] / 2}] delay cell swaps: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 if {$setup_before >= 0 && $hold_before >= $hold_target} {
     utl::report "Setup is met and hold is above $hold_target ps, so the database is written without new routing."
     write_db $::env(OUT)
