@@ -45,7 +45,7 @@ those blocks' pins. The block's own skew schedule gives each group's target
 arrival.
 
 The insertion delays below were measured by the clock check on the routed
-and extracted block of run r10. Each is the late arrival (under the 5%
+and extracted block of run r14, release 1.2. Each is the late arrival (under the 5%
 derate) from the clock pin to the register and macro clock pins, in ps. The
 display engine balances wclk against the mean, and the spread is what its
 own skew budget must take.
@@ -62,26 +62,26 @@ own skew budget must take.
      - FF mean
      - FF max
    * - ``wclk``
-     - 260.1
-     - 289.2
-     - 203.5
-     - 228.2
-     - 174.7
-     - 197.6
+     - 250.6
+     - 269.0
+     - 195.9
+     - 211.3
+     - 167.8
+     - 183.4
    * - ``pclk``
-     - 203.3
-     - 238.6
-     - 157.2
-     - 187.2
-     - 133.7
-     - 161.3
+     - 201.1
+     - 218.3
+     - 155.0
+     - 171.9
+     - 131.5
+     - 148.7
    * - ``rclk``
-     - 177.1
-     - 187.7
-     - 135.3
-     - 143.4
-     - 113.7
-     - 120.6
+     - 176.8
+     - 192.8
+     - 135.2
+     - 147.5
+     - 113.9
+     - 124.4
 
 The Liberty views carry the same delays as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin.
@@ -206,10 +206,11 @@ Liberty views are typical only and carry a 10% derate, so the timing of paths
 through them is an estimate.
 
 The block keeps hold margin at FF for the chip's flat timing, which reads
-hold inside a block a few ps worse than the block alone. In run r10 the
-worst hold slack at FF was +7.0 ps in both modes, and at SS +25.5 ps. The
+hold inside a block a few ps worse than the block alone. In run r14 the
+worst hold slack at FF was +7.9 ps in both modes, and at SS +19.1 ps. The
 ECO stage gets there by swapping LVT cells on the thinnest hold paths to
-RVT, which changes no wire.
+RVT, and a buffer on a path still under 5 ps to a delay cell of the same
+size, which changes no wire.
 
 Scan
 ====
@@ -231,7 +232,7 @@ its chains.
      - 317 and 318
    * - 2 to 13
      - ``wclk``
-     - 457, except 458 in chains 5, 9 and 13
+     - 457 in the even chains, 458 in the odd ones
    * - 14 and 15
      - ``rclk``
      - 333
@@ -258,13 +259,13 @@ above. Static IR drop inside the block is held to 2.5% of the supply on each
 rail, measured from the block's own pins, with 3 mW for each of the 16
 single-port macros and 1.5 mW for each of the 6 two-port macros. The chip's
 drop down to the block's pins adds to this, so the chip budget must keep its
-own share for that. In run r10 the block's own static drop was 1.86% of the
+own share for that. In run r14 the block's own static drop was 1.86% of the
 supply on VSS (13.0 mV) and 1.66% on VDD, at the macro powers above, with
 the supply taken at the M9 straps. The worst point lies at the miss table
 macro.
 
 The block's power on the sustained workload, at TT with the workload run's
-activity, was 125.9 mW in run r10, of which the macros take 118.7 mW and the
+activity, was 125.9 mW in run r14, of which the macros take 118.7 mW and the
 standard cells about 7 mW. The macro part rests on the macros' typical-only
 views and is an estimate.
 
@@ -274,8 +275,8 @@ ring logic, the ungated enable and ready registers and the clock trunk up to
 the gates keep switching. The block counts in the phone's standby budget in
 this state, since writeback is off most of the time.
 
-The idle figure of run r10 is 0.911 mW of standard-cell power against 8.047
-mW on the sustained workload, 11.3%. Both come from the final netlist with
+The idle figure of run r14 is 0.889 mW of standard-cell power against 8.136
+mW on the sustained workload, 10.9%. Both come from the final netlist with
 the TT parasitics and propagated clocks, read by OpenSTA with the activity of
 a gate-level simulation (``scripts/idle_power.sh``). The idle run sets a
 frame up as a driver leaves it with ENABLE at 0, waits until the
@@ -290,7 +291,7 @@ Estimates and samples
 The macros have typical-only Liberty views, which stand in at every corner
 under a 10% derate. Every timing figure through a macro, and the macros'
 share of power, is therefore an estimate. Sign-off's DRC of this kit reads a
-sample of the die's windows rather than all of them (72 of 360 in r10), so a
+sample of the die's windows rather than all of them (72 of 360 in r14), so a
 marker outside the sampled windows would not be seen. LVS traces the GDS's
 metal and vias to the cells' pins, since the kit has no LVS deck, and the
 macros are black boxes taken as their LEF pins.
@@ -299,7 +300,7 @@ Hand-off views
 ==============
 
 The final stage of the flow writes these views from the routed database of a
-clean checkout. They are built, never committed, and those of run r10 were
+clean checkout. They are built, never committed, and those of run r14 were
 read back by ``make views`` without a miss.
 
 .. list-table::
@@ -355,25 +356,28 @@ A few things in the views are worth knowing before they are read in:
   wiring crosses the block on those layers. The chip grid connects to the
   block's VDD and VSS straps on M9.
 
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 is a functional ECO on the routed layout of release 1.0. Its
-behaviour at the ports differs from release 1.0 only as the interface
-specification states (section Errata of release 1.0). Integration takes the
-views of release 1.1 again.
+Release 1.2 is a new layout of the block from the RTL of release 1.1 with
+two framing faults fixed. Its behaviour at the ports differs from release
+1.1 only as the interface specification states (section Errata). The same
+flow built it with the same floorplan, pin placement, clock schedule and
+constraints, so integration takes these views again:
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
    * - View
-     - Release 1.1
+     - Release 1.2
    * - GDS
      - new
    * - LEF
-     - the pins and outline of release 1.0, so the chip floorplan stays as
-       it is
+     - new file with the outline, the pins and the pin places of releases
+       1.0 and 1.1, so the chip floorplan stays as it is. The floorplan
+       stage placed every pin at the same place for the 1.0 and the 1.2
+       netlists.
    * - Liberty
      - new, at each corner
    * - netlist
@@ -381,20 +385,11 @@ views of release 1.1 again.
    * - SPEF
      - new
    * - SDC
-     - unchanged, since the ECO adds no port, clock or crossing
+     - unchanged
 
-The port timing of release 1.1 is the one stated by its own Liberty views.
-The ECO changes no path from or to a port. Its new logic sits between
-registers of the packer, the pixel FIFO's read side, the frame control and
-the page slot table, and the reset inputs reach it only through their
-synchronizers. The port arcs still move a little, because the new flop is a
-sink of the wclk tree and the rerouted nets change the extracted coupling
-next to them. In run r12 the largest change of any arc of the 1.1 Liberty
-views against release 1.0's is +6.1 ps at SS, +4.7 ps at TT and +4.2 ps at
-FF, a later clock-to-output time of ``scan_out[0]``, and the largest
-decrease is 1.9 ps, a hold requirement of ``scan_in[1]``, as
-``scripts/liberty_diff.py`` reads the two views. Arcs of functional ports
-move by 2.0 ps at most. Top-level timing is closed again with the 1.1 views.
-
-The scan chains keep the order and length given above, since the one flop
-that the ECO adds is a plain flop outside every chain.
+Every arc of the Liberty views is new, since every path of the block was
+placed and routed again, and top-level timing is closed again with the 1.2
+views. The wclk insertion is lower than in release 1.0 (a latest sink of
+269.0 ps at SS against 289.2 ps, and a mean of 250.6 ps against 260.1 ps),
+so the display engine's wclk balance moves with it. The scan chains keep
+their number, ports and clocks, and their lengths are those given above.

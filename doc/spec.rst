@@ -1229,8 +1229,14 @@ layout apart from its implant, so no wire moves. A cell is swapped only if
 each of its pins has 40 ps of setup slack at SS, and a swap that lowers the
 worst setup or hold slack is undone. Repairing hold to a margin with new
 buffers instead was tried on the r08 database and left the detailed router
-with over 1,600 markers after two passes. After the swaps the stage repairs
-only what is still a miss, with buffers and a routing pass.
+with over 1,600 markers after two passes. A path still under 5 ps after the
+swaps gets its BUFx2 cells swapped to HB2xp67 of the same flavor, one at a
+time, where every routed via on the cell's pins lies on the delay cell's
+pins. The two cells have the same size and share the pin bars that the
+router lands on, so again no wire moves. In release 1.2 this took the
+path from ``scan_in[14]`` to the first flop of its chain from +1.7 ps at
+sign-off to over 8 ps in the stage's extraction. After the swaps the stage repairs only what is still a miss, with
+buffers and a routing pass.
 
 Sizes and margins
 =================

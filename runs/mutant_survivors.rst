@@ -277,3 +277,16 @@ whose timing the interface specification leaves free within its 10 rclk
 bound, and a following frame waits for the flush either way. No check at
 the ports can therefore tell the two apart, and the mutant stays a listed
 survivor.
+
+Release 1.2
+===========
+
+The RTL and bench of release 1.2 are those of release 1.1 with the fixes
+of F5 and F6, and the mutant check runs on them in CI (``signoff run
+signoff/wtu.toml --only lock,design,bench,coverage,mutants``, and the same
+check in run r14's sign-off). It caught 28 of 30 mutants over all modules
+and 19 of 20 in control logic, and left survivors 1 and 15 of the 30 and
+106 of the 20, the same mutants as in release 1.1 (``wtu_walker.v:347``,
+``wtu_xlat.v:251`` and ``wtu_burst.v:231``). ``make mutant-proofs`` proved
+1, 8 and 106 equivalent again on the 1.2 RTL, each with its negative
+control failing, and survivor 15 stays open for the reason above.

@@ -3,19 +3,19 @@ wtu,bench_halt_cycles,0
 wtu,bench_issue_cycles,5
 wtu,bench_lookup_pct,100
 wtu,bench_wbeat_pct,100
-wtu,cell_area_um2,5324.06
+wtu,cell_area_um2,5330.29
 wtu,core_area_um2,31454.8
 wtu,die_area_um2,33050.7
-wtu,excepted_endpoints,3200
+wtu,excepted_endpoints,3216
 wtu,exceptions,69
-wtu,hold_slack_ns,0.007029
+wtu,hold_slack_ns,0.007942
 wtu,max_delays_ns,1.111
 wtu,period_ns,1.111
-wtu,power_mw,125.865
-wtu,setup_slack_ns,0.017049
-wtu,synth_cells,31194
-wtu,timed_endpoints,31712
-wtu,wire_length_um,249260
+wtu,power_mw,125.94
+wtu,setup_slack_ns,0.012748
+wtu,synth_cells,30573
+wtu,timed_endpoints,31702
+wtu,wire_length_um,250470
 wtu_eco1,bench_halt_cycles,0
 wtu_eco1,bench_issue_cycles,5
 wtu_eco1,bench_lookup_pct,100
