@@ -216,7 +216,13 @@ views back without a miss.
 
 The DRC deck read 72 of the die's 360 windows, drawn by the command's
 default seed. The delay cell of ``scan_in_buffer_14`` lies at (227.3,
-106.9) um, and whether a window covered it is given below. Timing and power
+106.9) um, near the east edge, and no window of that draw covers it. Five
+more draws (``signoff run --only drc --seed 1`` to ``5``) placed no window
+over it either, and they were stopped before their decks ran. The swap
+therefore rests on the pin geometry alone: the delay cell has BUFx2's size,
+every via on its pins lies on the pin bars that both cells share, and its
+other M1 shapes lie no closer to those vias than BUFx2's. LVS traced its
+pins and found no open or short. Timing and power
 through the macros rest on typical-only views. LVS traces metal to the
 cells' pins, and the macros are black boxes taken as their LEF pins.
 Mutant survivor 15 has no test and no proof.

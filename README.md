@@ -83,8 +83,10 @@ Open, and known limits of release 1.2:
   timing that the interface leaves free (`runs/mutant_survivors.rst`).
   Survivors 1, 8 and 106 are proved equivalent by `make mutant-proofs`.
 - The DRC deck samples windows of the die rather than reading all of it.
-  Timing and power through the macros rest on typical-only views and are
-  estimates. LVS traces metal to the cells' pins, since the kit has no LVS
+  No drawn window covers the delay cell that the ECO stage put in place of
+  `scan_in_buffer_14`, so that swap rests on the pin geometry that the r14
+  record gives, and on LVS. Timing and power through the macros rest on
+  typical-only views and are estimates. LVS traces metal to the cells' pins, since the kit has no LVS
   deck.
 
 ## Releases
