@@ -25,6 +25,7 @@ all: lint run icarus synth
 # The bench itself is not lint-clean under -Wall, so it is built with
 # warnings that do not stop the build.
 $(BUILD)/verilator/Vxlat_tb: $(BENCH) $(RTL) $(MODELS)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
 	    --top-module xlat_tb --Mdir $(BUILD)/verilator $(BENCH) $(RTL) $(MODELS)
 
