@@ -918,8 +918,8 @@ Requests that meet
        frame's last ``pix_eol`` has reached wclk at the earliest. A frame
        whose ``pix_sof`` reaches the port after the pixel side has been
        opened again is taken whole, and one whose ``pix_sof`` comes earlier
-       is lost up to its next ``pix_sof``. Release 1.1 could take it from its ``pix_sof`` pair with
-       the next pairs missing (erratum F6).
+       is lost up to its next ``pix_sof``. Release 1.1 could take it from
+       its ``pix_sof`` pair with the next pairs missing (erratum F6).
    * - ``rrst_n`` alone, then ENABLE written again before the line ends
      - The registers reset, and the configuration sent again after the reset
        carries ENABLE 0, which is a disable. Since release 1.1 the frame ends

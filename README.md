@@ -22,8 +22,15 @@ The shipping level is release 1.2. Figures come from run r14
 flow, RTL and bench content of commit 6a88868. The sign-off command's
 verdict was **SIGNOFF PASS wtu** (28 checks passed; frozen, antenna,
 rebuilt, levels, faults and record not applicable), every own check of
-`make signoff` passed, and `signoff/pending` is empty. The block is signed
-off, and every project target is met.
+`make signoff` passed, and `signoff/pending` is empty. Run r15
+(`runs/r15_straight_closing.rst`) then ran `make signoff RECORD=1` once,
+without a break, from a clean clone of 6a88868 with an empty build folder,
+in 1 h 34 min. It gave the same verdicts, and every database and view came
+out byte for byte equal to r14's. On that clone, `signoff run
+signoff/wtu.toml --release` gave `SIGNOFF PASS wtu: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`, and `make views`
+read the views back without a miss. The block is signed off, and every
+project target is met.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -120,8 +127,8 @@ Release 1.2 is a new layout of the whole block from the patched RTL rather
 than a second functional ECO. Stacked on 1.1, an ECO would have made `make
 signoff` rebuild release 1.0, apply both ECOs and sign off three levels, an
 estimated seven hours on our build machine by the times of run r13, while
-the new layout is one level of about two and a half hours. The RTL in `rtl/` and the
-bench in `tb/` now carry the 1.1 patches and the new fixes, and `make
+the new layout is one level, which r15 built and signed off in 1 h 34 min.
+The RTL in `rtl/` and the bench in `tb/` now carry the 1.1 patches and the new fixes, and `make
 signoff` builds and signs off the one level `wtu`. The ECO stage of the
 flow gained two steps for the new layout: it reads a fallen worst slack
 again after a full timing update before undoing a threshold swap, and it
@@ -170,7 +177,7 @@ views to `build/handoff/`), `make views` (reads the hand-off views back and
 checks their pins, arcs and parasitics against each other and the
 specification), `make signoff` (the whole flow, then `signoff run` and the
 project's own checks side by side, through `scripts/signoff_level.sh`;
-`RECORD=1` renews `runs/signoff.csv`), `make mutant-proofs`
+`RECORD=1` renews `runs/signoff.csv`; 1 h 34 min in r15), `make mutant-proofs`
 (the equivalence proofs of three mutant survivors), and `make model` for the
 protocol models (outside CI; needs the Debian package `rumur`).
 
