@@ -1,6 +1,6 @@
-========================================================
+=========================================================
 r15: release 1.2 signed off from a clean clone in one run
-========================================================
+=========================================================
 
 Run r14 closed release 1.2 in a clone that was advanced from f3776b3 to
 6a88868 while its stages ran. This run is the uninterrupted one: a fresh
