@@ -290,3 +290,27 @@ and 19 of 20 in control logic, and left survivors 1 and 15 of the 30 and
 ``wtu_xlat.v:251`` and ``wtu_burst.v:231``). ``make mutant-proofs`` proved
 1, 8 and 106 equivalent again on the 1.2 RTL, each with its negative
 control failing, and survivor 15 stays open for the reason above.
+
+Faults outside the draw
+=======================
+
+One fault that the mutant check did not draw passed every test in CI at
+commit 05029c2. In ``rtl/wtu_packer.v`` the pixel-reset branch of S_LINE
+sends the word in progress when ``lane`` is not 0, and line 169 counts it
+(``word_count <= word_count + 10'd1``). Without that line the pad that
+follows still sends a full line's count of zero words, so the cut line
+takes one word more than its bursts. Burst issue is left with one word that
+never makes a burst, ``addr_idle`` stays low and the frame never finishes
+draining, so BUSY stays 1 and FRAMES does not count it.
+
+``test=reset_pclk`` cut its line after 100 pairs, a whole number of words,
+so the branch never had a word in progress. The step now cuts the third
+line after 100, 101, 102 and 103 pairs, one frame each, and each cut frame
+is followed by a frame that stays armed through a second pixel reset, as
+before. With line 169 removed, in a scratch copy of the repository,
+``signoff run signoff/wtu.toml --only bench`` failed 16 of 17 items:
+``run/test=reset_pclk`` (``FRAMES reads 4 after 100000 ns, waiting for 5``,
+at the 101-pair cut). On the unmutated RTL, ``--only
+lock,design,bench,coverage,mutants`` passed with 17 of 17 bench items, line
+and branch coverage of 99.5% and 98.8%, and the same mutant count and
+survivors as above (28 of 30 and 19 of 20).

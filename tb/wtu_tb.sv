@@ -1426,37 +1426,42 @@ module wtu_tb;
     run_frame(f, 1, "frame after a pixel reset while idle");
 
     // Reset in mid-line: the line is padded, the frame ends and the next one is armed
-    f = make_frame(new_region(12'h400), 4096, 512, 6, root);
-    map_frame(f);
-    read_counters(prior);
-    u_axi.clear_record();
-    u_pixel.clear();
-    load_translations(f);
-    start_frame(f);
-    u_pixel.hold_last = 0;
-    u_pixel.add_line(256, 1, 1);
-    u_pixel.add_line(256, 0, 1);
-    u_pixel.add_line(100, 0, 0);
-    u_pixel.wait_empty(100000);
-    repeat (30) @(posedge pclk);
-    u_pixel.mark_reset();
-    pulse_resets(0, 1, 0);
-    wait_frames(prior.frames + 1, 100000);
-    wait_status(STATUS_BUSY | STATUS_FLUSH_BUSY, STATUS_BUSY, 20000, "next frame armed after the pixel reset");
-    rclk_cycles(12);
-    check_frame(prior, -1, 1, "frame cut by a pixel reset");
+    // The cut line ends at each of the four pair positions of a buffer word,
+    // since a reset within a word sends that word before the zero words.
+    for (int tail = 0; tail < 4; tail++) begin
+      f = make_frame(new_region(12'h400), 4096, 512, 6, root);
+      map_frame(f);
+      read_counters(prior);
+      u_axi.clear_record();
+      u_pixel.clear();
+      load_translations(f);
+      start_frame(f);
+      u_pixel.hold_last = 0;
+      u_pixel.add_line(256, 1, 1);
+      u_pixel.add_line(256, 0, 1);
+      u_pixel.add_line(100 + tail, 0, 0);
+      u_pixel.wait_empty(100000);
+      repeat (30) @(posedge pclk);
+      u_pixel.mark_reset();
+      pulse_resets(0, 1, 0);
+      wait_frames(prior.frames + 1, 100000);
+      wait_status(STATUS_BUSY | STATUS_FLUSH_BUSY, STATUS_BUSY, 20000,
+                  $sformatf("next frame armed after a pixel reset %0d pairs into a line", 100 + tail));
+      rclk_cycles(12);
+      check_frame(prior, -1, 1, $sformatf("frame cut by a pixel reset %0d pairs into a line", 100 + tail));
 
-    // A frame that has received no pixel stays armed through a pixel reset
-    read_counters(prior);
-    clear_events();
-    u_axi.clear_record();
-    u_pixel.clear();
-    u_pixel.paused = 1;
-    queue_frame(f);
-    pulse_resets(0, 1, 0);
-    u_pixel.paused = 0;
-    finish_frame(200000);
-    check_frame(prior, -1, 1, "frame armed through a pixel reset");
+      // A frame that has received no pixel stays armed through a pixel reset
+      read_counters(prior);
+      clear_events();
+      u_axi.clear_record();
+      u_pixel.clear();
+      u_pixel.paused = 1;
+      queue_frame(f);
+      pulse_resets(0, 1, 0);
+      u_pixel.paused = 0;
+      finish_frame(200000);
+      check_frame(prior, -1, 1, $sformatf("frame armed through a pixel reset, after a cut at %0d pairs", 100 + tail));
+    end
 
     // Reset between lines: no line is padded and the frame ends
     f = make_frame(new_region(12'h000), 4096, 512, 6, root);
