@@ -170,6 +170,16 @@ that rest on the macros' typical-only Liberty are estimates.
      - 0 routing, 0 DRC
      - 34,215
      - 17,985
+   * - :doc:`r16_pixel_reset_step`
+     - 3935d57
+     - release 1.2 sign-off with the pixel-reset bench step, from a clean clone
+     - +12.7
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 routing, 0 DRC
+     - 34,215
+     - 17,985
 
 Design area is cells and macros as OpenROAD reports it (the macros are
 12,508 um2). From r07 on, WNS, TNS and hold are sign-off's on the extracted

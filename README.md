@@ -17,20 +17,22 @@ table in two columns in the east, logic coloured by unit, fill in grey.
 
 ## Targets and results
 
-The shipping level is release 1.2. Figures come from run r14
-(`runs/r14_release_1_2.rst`), the closing `make signoff RECORD=1` on the
-flow, RTL and bench content of commit 6a88868. The sign-off command's
-verdict was **SIGNOFF PASS wtu** (28 checks passed; frozen, antenna,
-rebuilt, levels, faults and record not applicable), every own check of
-`make signoff` passed, and `signoff/pending` is empty. Run r15
-(`runs/r15_straight_closing.rst`) then ran `make signoff RECORD=1` once,
-without a break, from a clean clone of 6a88868 with an empty build folder,
-in 1 h 34 min. It gave the same verdicts, and every database and view came
-out byte for byte equal to r14's. On that clone, `signoff run
-signoff/wtu.toml --release` gave `SIGNOFF PASS wtu: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults`, and `make views`
-read the views back without a miss. The block is signed off, and every
-project target is met.
+The shipping level is release 1.2. Figures come from run r16
+(`runs/r16_pixel_reset_step.rst`), one uninterrupted `make signoff
+RECORD=1` from a clean clone of commit 3935d57 with an empty build folder,
+which took 3 h 2 min. The sign-off command's verdict was **SIGNOFF PASS
+wtu** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record
+not applicable), every own check of `make signoff` passed, and
+`signoff/pending` is empty. On that clone, `signoff run signoff/wtu.toml
+--release` gave `SIGNOFF PASS wtu: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`, and `make views` read the views back without a
+miss. Run r16
+differs from the closing runs r14 and r15 (`runs/r14_release_1_2.rst`,
+`runs/r15_straight_closing.rst`, on the flow, RTL and bench of commit
+6a88868) only in a bench step that cuts a line with a pixel reset at each
+pair position of a buffer word. Every layout, timing and power figure came
+out as in r14, and the bench's coverage rose. The block is signed off, and
+every project target is met.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -58,8 +60,8 @@ project target is met.
 | W beats per eligible cycle (`wbeat_pct`) | 100 | 100 |
 | Halt cycles on the workload (`halt_cycles`) | 0 | 0 |
 | Issue latency, uncontended bursts (`issue_cycles`) | at most 6 cycles | 5 (64 bursts) |
-| Line and branch coverage of the bench | 90% each | 99.1% lines, 98.7% branches |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 1, 8 and 106 proved equivalent by `make mutant-proofs`) |
+| Line and branch coverage of the bench | 90% each | 99.5% lines, 98.8% branches |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 1 and 106 proved equivalent by `make mutant-proofs`, 15 open) |
 | Workload power at TT | | 125.9 mW, of which macros 118.7 mW (estimate: typical-only views) |
 
 The `cells` limit is twice the corrected size of about 34,000 placed cells.
@@ -75,7 +77,7 @@ bench with its twelve runs and the reference model, the four-state reset
 check, constraints for both modes, the whole flow from synthesis to GDS and
 hand-off views (`make final`) with the ECO stage, `make signoff`, and `make
 views`, which reads the hand-off views back. Release 1.2 met every sign-off
-target and every project target in run r14, and the faults F1, F2 and F4 to
+target and every project target in runs r14 and r16, and the faults F1, F2 and F4 to
 F7 of the design review are fixed.
 
 Open, and known limits of release 1.2:
@@ -102,7 +104,7 @@ Open, and known limits of release 1.2:
 |---|---|---|---|
 | 1.0 | 0c37783 | run r10 | the RTL frozen at 282d789 |
 | 1.1 | 4378df4 | run r13 | a functional ECO on the 1.0 database for F1, F2 and F4 |
-| 1.2 | the flow, RTL and bench of 6a88868 | run r14 | a new layout from the RTL with the 1.1 changes and the fixes of F5 and F6, and the skew schedule's FF column by its rule (F7) |
+| 1.2 | the flow and RTL of 6a88868, the bench of 3935d57 | runs r14 and r16 | a new layout from the RTL with the 1.1 changes and the fixes of F5 and F6, and the skew schedule's FF column by its rule (F7) |
 
 Release 1.1 is built by its own scripts, which stay in the tree but are no
 longer part of the build or CI: the ECO stage `flow/eco1.tcl`, the patches
@@ -177,7 +179,7 @@ views to `build/handoff/`), `make views` (reads the hand-off views back and
 checks their pins, arcs and parasitics against each other and the
 specification), `make signoff` (the whole flow, then `signoff run` and the
 project's own checks side by side, through `scripts/signoff_level.sh`;
-`RECORD=1` renews `runs/signoff.csv`; 1 h 34 min in r15), `make mutant-proofs`
+`RECORD=1` renews `runs/signoff.csv`; 1 h 34 min in r15 and 3 h 2 min in r16), `make mutant-proofs`
 (the equivalence proofs of three mutant survivors), and `make model` for the
 protocol models (outside CI; needs the Debian package `rumur`).
 
