@@ -26,8 +26,7 @@ not applicable), every own check of `make signoff` passed, and
 `signoff/pending` is empty. On that clone, `signoff run signoff/wtu.toml
 --release` gave `SIGNOFF PASS wtu: 29 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults`, and `make views` read the views back without a
-miss. Run r16
-differs from the closing runs r14 and r15 (`runs/r14_release_1_2.rst`,
+miss. Run r16 differs from the closing runs r14 and r15 (`runs/r14_release_1_2.rst`,
 `runs/r15_straight_closing.rst`, on the flow, RTL and bench of commit
 6a88868) only in a bench step that cuts a line with a pixel reset at each
 pair position of a buffer word. Every layout, timing and power figure came
